@@ -229,8 +229,8 @@ Beats, TKEEP and TLAST
 A beat is taken in every cycle in which ``m_axis_tvalid`` and ``m_axis_tready`` are both high. Once ``m_axis_tvalid`` is high, the beat's data, keep and last values do not change until it is taken, except through a reset of ``clk``.
 
 * A beat with ``m_axis_tlast`` low is full: ``m_axis_tkeep`` is 0xFFFF.
-* A beat with ``m_axis_tlast`` high carries bytes 0 to n-1, where ``m_axis_tkeep`` has its low n bits set (n from 0 to 16).
-* ``m_axis_tlast`` is set on a beat that holds the last byte of a block when, at the time that beat is formed, the next block in order is not ready to be sent. The beat is then closed, full or partial, and the next block starts in a new beat. So every TLAST ends on a block boundary, and output that stops always ends with TLAST.
+* A beat with ``m_axis_tlast`` high carries bytes 0 to n-1, where ``m_axis_tkeep`` has its low n bits set (n from 0 to 16). Bytes outside ``m_axis_tkeep`` are 0.
+* ``m_axis_tlast`` is set on a beat that holds the last byte of a block when, at the time that beat is formed, the next block in order is not ready to be sent, that is, its lane has not yet reported it done to the collector. The beat is then closed, full or partial, and the next block starts in a new beat. So every TLAST ends on a block boundary, and output that stops always ends with TLAST.
 * After every reset of ``clk``, power-up included, the first output beat is a marker: ``m_axis_tkeep`` is 0 and ``m_axis_tlast`` is 1.
 
 The consumer locates blocks by the ``LENGTH`` of each header. A TLAST always falls at a block boundary in normal operation. The consumer discards any incomplete block when it sees a TLAST, so a block that was cut by a reset of ``clk`` is discarded at the reset marker, and parsing resumes with the next header.
@@ -388,7 +388,7 @@ A counter read completes with ``apb_pslverr`` high and ``apb_prdata`` 0 if the `
 Interrupt status
 ~~~~~~~~~~~~~~~~
 
-A framing error in the ``clk`` domain is held there as a pending event until the ``pclk`` side acknowledges it through a four-phase handshake. ``IRQ_STATUS.FRAME_ERROR`` is set within 4 ``pclk`` cycles plus 4 ``clk`` cycles of the event. A write of 1 in the same cycle as a new event leaves the bit set. Events that arrive while one is pending or being acknowledged are merged into it.
+A framing error in the ``clk`` domain is held there as a pending event until the ``pclk`` side acknowledges it through a four-phase handshake. ``IRQ_STATUS.FRAME_ERROR`` is set within 4 ``pclk`` cycles plus 4 ``clk`` cycles of the event. A write of 1 in the same cycle as a new event leaves the bit set. Events that arrive while one is pending are merged into it. An event that arrives while an earlier one is being handed over starts a new handshake once that one has ended, so ``IRQ_STATUS.FRAME_ERROR`` is set again even if software cleared it in between.
 
 Resets
 ------
@@ -410,7 +410,11 @@ Each reset is asserted asynchronously and released through a two-flop synchroniz
 
 ``STATUS.CLK_RESET`` reads 1 from at most 3 ``pclk`` cycles after ``rst_n`` falls until at most 3 ``pclk`` cycles after the ``clk`` reset pipeline has finished. ``apb_pready`` is low while the ``pclk`` domain is in reset, so an access that starts in the first cycle after ``presetn`` rises is held with wait states, at most 3 ``pclk`` cycles, and then completes normally. The minimum length of ``rst_n`` covers the reset pipeline, the spine stages and the ``pclk`` side's capture of a snapshot that was acknowledged just before the reset.
 
-Either reset can be applied alone at any point, during a crossing handshake too. A handshake that a reset cuts is restarted or ended as follows: a counter read completes with an error, a pending framing event stays pending until acknowledged, and ``CTRL`` is passed again by its synchronizer.
+Either reset can be applied alone at any point, during a crossing handshake too. A handshake that a reset cuts is restarted or ended as follows:
+
+* A counter read completes with an error, or with the value of a snapshot that was taken before the reset.
+* A framing event that the ``clk`` side holds pending is kept through a reset of ``pclk`` and delivered after it. A reset of ``clk`` clears the event with the rest of the ``clk`` domain, so an event that the ``pclk`` side has not yet taken may be lost. It is never delivered twice, and ``IRQ_STATUS`` bits already set are kept.
+* ``CTRL`` is passed again by its synchronizer.
 
 Partition interfaces
 --------------------
@@ -486,7 +490,7 @@ A lane owns two block buffers and two output queues and uses each pair in strict
 
 ``done_valid`` pulses once for each block, in the order of arrival at the lane, after the block's last tuple has been searched and its last code word written. A lane holds at most two finished blocks that have not been read out.
 
-The collector reads a finished block as ``ceil(done_bytes / 16)`` payload words (256 for a raw block), one ``collect_credit`` pulse a word. For a credit high at the compressor's port in cycle n, ``collect_valid`` is high with the word in cycle n + 5, whether the word comes from an output queue or from a block buffer. The lane tells blocks apart by count: the credits that follow the last word of a block belong to the next finished block. A compressed block's output queue is freed when its last word is read. A raw block's block buffer is freed when its last word is read, and its output queue is freed when it is reported done.
+The collector reads a finished block as ``ceil(done_bytes / 16)`` payload words (256 for a raw block), one ``collect_credit`` pulse a word. For a credit high at the compressor's port in cycle n, ``collect_valid`` is high with the word in cycle n + 5, whether the word comes from an output queue or from a block buffer. The lane tells blocks apart by count: the credits that follow the last word of a block belong to the next finished block. A compressed block's block buffer is freed when the block is reported done, and its output queue when its last word is read. A raw block's output queue is freed when it is reported done, and its block buffer when its last word is read. Words past ``done_bytes`` in the last word of a compressed block are 0. The collector sends credits only for blocks that have been reported done.
 
 Each macro has one owner at a time, so no macro is read and written in one cycle:
 

@@ -114,7 +114,10 @@ module dcmp_counters (
   end
 
   // FRAMING EVENT
-  // Events that arrive while one is being handed over are merged into it.
+  // An event stays pending until a new handshake can start, so one that
+  // arrives while an earlier one is being handed over is not lost.
+  logic event_pending;
+
   dcmp_sync u_event_ack_sync (
     .clk (clk),
     .d   (event_ack),
@@ -123,11 +126,16 @@ module dcmp_counters (
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      event_pending <= 1'b0;
       event_request <= 1'b0;
-    end else if (frame_event_q && !event_request && !event_ack_sync) begin
+    end else if (event_pending && !event_request && !event_ack_sync) begin
+      event_pending <= frame_event_q;
       event_request <= 1'b1;
-    end else if (event_request && event_ack_sync) begin
-      event_request <= 1'b0;
+    end else begin
+      event_pending <= event_pending | frame_event_q;
+      if (event_request && event_ack_sync) begin
+        event_request <= 1'b0;
+      end
     end
   end
 
