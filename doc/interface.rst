@@ -245,7 +245,7 @@ Tuples and the dictionary
 
 The block is read as 1,024 tuples of 4 bytes. Tuple k is block bytes 4k to 4k+3, and its byte 0 is block byte 4k. Within a 128-bit word, tuple 0 is bits 31:0.
 
-The dictionary holds ``DICT_ENTRIES`` entries (48 in this design, see the plan) at locations 0 to ``DICT_ENTRIES``-1. The valid entries always occupy locations 0 to V-1, where V is the valid count. Each tuple T is searched against the valid entries:
+The dictionary holds ``DICT_ENTRIES`` entries (64 in this design, see the plan) at locations 0 to ``DICT_ENTRIES``-1. The valid entries always occupy locations 0 to V-1, where V is the valid count. Each tuple T is searched against the valid entries:
 
 .. list-table::
    :header-rows: 1

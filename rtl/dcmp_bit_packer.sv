@@ -4,7 +4,7 @@ module dcmp_bit_packer (
   input  logic         reset,
 
   input  logic         code_valid,
-  input  logic         code_last,
+  input  logic         code_last,      // only with valid
   input  logic [41:0]  code_bits,
   input  logic [5:0]   code_length,
 
@@ -44,7 +44,6 @@ module dcmp_bit_packer (
   // MERGE
   // Fill and room restart at a block's last code. Only the residue is kept
   // one more cycle, because its tail is written while the next block packs.
-  logic         block_end;
   logic [127:0] base_residue;
   logic [169:0] window;
   logic [7:0]   total;
@@ -52,7 +51,6 @@ module dcmp_bit_packer (
   logic         over_next;
   logic [15:0]  room_next;
 
-  assign block_end = code_valid & code_last;
   assign base_residue = flush ? '0 : residue;
   assign window = {base_residue, 42'd0} | ({code_bits, 128'd0} >> fill);
   assign total = {1'b0, fill} + {2'b00, code_length};
@@ -61,7 +59,7 @@ module dcmp_bit_packer (
   assign room_next = room - {10'd0, code_length};
 
   always_ff @(posedge clk) begin
-    if (reset || block_end) begin
+    if (reset || code_last) begin
       fill <= '0;
       room <= CUTOFF_BITS;
       over <= 1'b0;
@@ -88,13 +86,13 @@ module dcmp_bit_packer (
       flush <= 1'b0;
       tail_write <= 1'b0;
     end else begin
-      flush <= block_end;
-      tail_write <= block_end && total[6:0] != 7'd0 && !over_next;
+      flush <= code_last;
+      tail_write <= code_last && total[6:0] != 7'd0 && !over_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (block_end) begin
+    if (code_last) begin
       last_room <= room_next;
       last_over <= over_next;
     end

@@ -1,6 +1,6 @@
 // Compressor lane: two block buffers, the dictionary pipeline and two output queues.
 module dcmp_compressor #(
-  parameter int DICT_ENTRIES = 48
+  parameter int DICT_ENTRIES = 64
 ) (
   input  logic         clk,
   input  logic         rst_n,

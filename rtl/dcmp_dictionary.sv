@@ -1,6 +1,6 @@
 // Move-to-front dictionary that searches and updates once a cycle.
 module dcmp_dictionary #(
-  parameter int DICT_ENTRIES = 48
+  parameter int DICT_ENTRIES = 64
 ) (
   input  logic        clk,
   input  logic        reset,
