@@ -403,12 +403,12 @@ Each reset is asserted asynchronously and released through a two-flop synchroniz
      - Effect
    * - ``rst_n``
      - 64 ``clk`` cycles and 4 ``pclk`` cycles
-     - clears the ``clk`` domain: every block in flight is dropped, all buffers are freed, counters return to 0, and the first output beat after release is the reset marker. ``s_axis_tready`` stays low until the reset pipeline has finished and rises within 16 ``clk`` cycles after ``rst_n`` rises. APB registers keep their values
+     - clears the ``clk`` domain: every block in flight is dropped, all buffers are freed, counters return to 0, and the first output beat after release is the reset marker. ``s_axis_tready`` stays low until the reset pipeline has finished and rises at the eighth rising edge of ``clk`` after ``rst_n`` rises. APB registers keep their values
    * - ``presetn``
      - 4 ``pclk`` cycles and 4 ``clk`` cycles
      - returns every APB register to its reset value and clears ``irq``. The ``clk`` side follows the new ``CTRL`` value through its synchronizer. A framing event that the ``clk`` side raised and the ``pclk`` side had not yet acknowledged is delivered after the reset
 
-``STATUS.CLK_RESET`` reads 1 from at most 3 ``pclk`` cycles after ``rst_n`` falls until at most 3 ``pclk`` cycles after the ``clk`` reset pipeline has finished. ``apb_pready`` is low while the ``pclk`` domain is in reset, so an access that starts in the first cycle after ``presetn`` rises is held with wait states, at most 3 ``pclk`` cycles, and then completes normally. The minimum length of ``rst_n`` covers the reset pipeline, the spine stages and the ``pclk`` side's capture of a snapshot that was acknowledged just before the reset.
+``STATUS.CLK_RESET`` reads 1 from at most 3 ``pclk`` cycles after ``rst_n`` falls until at most 3 ``pclk`` cycles after the ``clk`` reset pipeline has finished. ``apb_pready`` is low while the ``pclk`` domain is in reset, so an access whose setup phase is the first ``pclk`` cycle after ``presetn`` rises is held with exactly 2 wait states and then completes normally. The minimum length of ``rst_n`` covers the reset pipeline, the spine stages and the ``pclk`` side's capture of a snapshot that was acknowledged just before the reset.
 
 Either reset can be applied alone at any point, during a crossing handshake too. A handshake that a reset cuts is restarted or ended as follows:
 

@@ -64,6 +64,13 @@ module dcmp_block_buffer (
   assign raw0 = raw_read & ~raw_select;
   assign raw1 = raw_read & raw_select;
 
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (32'(write0) + 32'(read0) + 32'(raw0) <= 1);
+      assert (32'(write1) + 32'(read1) + 32'(raw1) <= 1);
+    end
+  end
+
   assign bb0_ce = write0 | read0 | raw0;
   assign bb0_we = write0;
   assign bb0_addr = write0 ? write_address : (read0 ? read_address : raw_address);

@@ -259,6 +259,13 @@ module dcmp_compressor #(
     .rdata (oq1_rdata)
   );
 
+  // The packer and the collector never meet on one output queue.
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(write_valid && queue_read && write_select == collect_select));
+    end
+  end
+
   dcmp_output_queue u_output_queue (
     .clk                  (lane_clk),
     .write_valid          (write_valid),

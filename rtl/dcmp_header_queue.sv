@@ -73,6 +73,14 @@ module dcmp_header_queue (
     end
   end
 
+  // The dealer reserves an entry before it starts a block, so the queue never overflows.
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(reserve && full));
+      assert (used <= 5'(DEPTH));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       write_pointer <= '0;

@@ -29,6 +29,13 @@ module dcmp_spine_collect (
   // and the collector never has two lanes answering in one cycle.
   assign merged = lane_data_q[0] | lane_data_q[1] | lane_data_q[2] | lane_data_q[3];
 
+  // Two lanes answering in one cycle would corrupt the merged word.
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert ((lane_valid_q & (lane_valid_q - 4'd1)) == 4'd0);
+    end
+  end
+
   always_ff @(posedge clk) begin
     stream_data <= merged;
     if (reset) begin

@@ -10,6 +10,8 @@ module dcmp_tb;
   localparam real PCLK_PERIOD  = 10.0;
   localparam real PCLK_PHASE   = 3.37;        // keeps pclk edges off the clk edges
   localparam real PRESET_LOW   = 40.0;        // 4 pclk cycles, and at least 4 clk cycles
+  localparam int  READY_AFTER_RESET = 8;      // clk edges from rst_n rising to s_axis_tready
+  localparam int  WAITS_AFTER_RESET = 2;      // wait states of an access in the first pclk cycle after presetn
 
   // CLOCKS AND RESETS
   real    clk_period;
@@ -417,8 +419,10 @@ module dcmp_tb;
       end
       rst_low_cycles = 0;
       if (release_wait && monitor_on) begin
-        if (s_axis_tready) release_wait = 1'b0;
-        else begin
+        if (s_axis_tready) begin
+          release_wait = 1'b0;
+          if (release_cycles != READY_AFTER_RESET) fail($sformatf("s_axis_tready rose %0d clk cycles after rst_n, not %0d", release_cycles, READY_AFTER_RESET));
+        end else begin
           release_cycles++;
           if (release_cycles > 16) fail("s_axis_tready still low 16 clk cycles after rst_n rose");
         end
@@ -1135,7 +1139,7 @@ module dcmp_tb;
       pulse_presetn(PRESET_LOW);
       apb_access(trial == 1 ? ADDR_CTRL : ADDR_IRQ_ENABLE, 1'b0, 32'd0, 1'b1, data, error, waits, aborted);
       if (aborted || error) fail("access after presetn failed");
-      if (waits > 3) fail($sformatf("access after presetn held for %0d wait states", waits));
+      if (waits != WAITS_AFTER_RESET) fail($sformatf("access after presetn held for %0d wait states, not %0d", waits, WAITS_AFTER_RESET));
       expect_equal("register after presetn", data, trial == 1 ? 32'h1 : 32'h0);
       read_expect(ADDR_IRQ_ENABLE, 32'h0);
     end
