@@ -128,12 +128,12 @@ All ports of ``dcmp`` are listed below. Widths are in bits. Byte k of a 128-bit 
      - scan shift enable, also the test enable of every clock gate
    * - ``scan_in``
      - in
-     - 26
+     - 28
      - shift
      - scan chain inputs
    * - ``scan_out``
      - out
-     - 26
+     - 28
      - shift
      - scan chain outputs
 
@@ -146,11 +146,11 @@ In functional mode ``test_mode`` and ``scan_en`` are 0. The scan chains are list
      - Chains
    * - 3:0, 7:4, 11:8, 15:12
      - compressor lanes 0 to 3, four chains each
-   * - 19:16
-     - stream partition, four chains
-   * - 24:20
+   * - 21:16
+     - stream partition, six chains
+   * - 26:22
      - the top's own ``clk`` flops, five chains
-   * - 25
+   * - 27
      - the top's own ``pclk`` flops, one chain
 
 Every chain stays within one clock domain and holds at most about 1,000 flops.
@@ -532,7 +532,7 @@ Stream partition ports
      - as for the compressor
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 4
+     - 6
      - scan chains; ``scan_out`` is tied low in the RTL
    * - ``ctrl_enable``
      - in

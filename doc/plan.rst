@@ -423,21 +423,21 @@ Every flop but those of the reset synchronizers is scanned. A chain holds flops 
      - Flops a chain
    * - compressor
      - 4
-     - about 3,000
-     - about 750
+     - about 3,600 (64 entries)
+     - about 900
    * - stream partition
-     - 2
-     - over 3,600
-     - over 1,800
+     - 6
+     - about 5,100
+     - about 850
    * - top, ``clk`` domain
-     - 1
-     - about 3,100
-     - about 3,100
+     - 5
+     - about 4,700
+     - about 940
    * - top, ``pclk`` domain
      - 1
      - under 200
      - under 200
 
-That makes 4 x 4 + 2 + 2 = 20 chains and the 20 scan ports of the interface specification. We aim at chains of about 1,000 flops. The compressor meets that, with the 1,536 entry flops of the dictionary bank the largest part. The stream partition's input buffer (8 x 129 flops), collector word buffer (16 x 128) and header queue (16 x 35) alone come to 3,640 flops. The top's output buffer (8 x 145), spine stages (about 1,230), counters (544) and input stage make about 3,100 flops in the ``clk`` domain. With the chain counts fixed by the scan ports, those chains are about two and three times the aim. This costs shift time only, about 31 us a load at 10 ns.
+That makes 4 x 4 + 6 + 6 = 28 chains and the 28 scan ports of the interface specification, with every chain near the aim of about 1,000 flops. The flop counts are those of the first synthesis. The stream partition's input buffer, collector word buffer and header queue hold most of its flops, and the top's input and output buffers and spine stages most of its own. The dictionary bank's 2,048 entry flops are the largest part of a compressor.
 
 The top's self-checking testbench decodes every output block, compares it with its input, and checks the stream against the reference model. Each partition is tested where it stands, through the top's testbench.

@@ -33,9 +33,9 @@ module dcmp (
   input  logic         test_mode,
   input  logic         scan_en,
   // verilator lint_off UNUSEDSIGNAL
-  input  logic [25:0]  scan_in,
+  input  logic [27:0]  scan_in,
   // verilator lint_on UNUSEDSIGNAL
-  output logic [25:0]  scan_out
+  output logic [27:0]  scan_out
 );
 
   logic         top_reset;
@@ -89,7 +89,7 @@ module dcmp (
   logic         event_ack;
 
   // The top's own chains are stitched after placement.
-  assign scan_out[25:20] = 6'b000000;
+  assign scan_out[27:22] = 6'b000000;
 
   // RESETS
   dcmp_reset_pipeline u_clk_reset (
@@ -149,8 +149,8 @@ module dcmp (
     .rst_n             (stream_rst_n),
     .test_mode         (test_mode),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[19:16]),
-    .scan_out          (scan_out[19:16]),
+    .scan_in           (scan_in[21:16]),
+    .scan_out          (scan_out[21:16]),
     .ctrl_enable       (stream_ctrl_enable),
     .in_data           (in_data),
     .in_last           (in_last),

@@ -4,10 +4,10 @@ module dcmp_stream (
   input  logic         rst_n,
   // verilator lint_off UNUSEDSIGNAL
   input  logic         test_mode,
-  input  logic [3:0]   scan_in,
+  input  logic [5:0]   scan_in,
   // verilator lint_on UNUSEDSIGNAL
   input  logic         scan_en,
-  output logic [3:0]   scan_out,
+  output logic [5:0]   scan_out,
   input  logic         ctrl_enable,
 
   // Input beats

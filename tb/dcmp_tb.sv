@@ -41,7 +41,7 @@ module dcmp_tb;
   logic         apb_pready;
   logic         apb_pslverr;
   logic         irq;
-  logic [25:0]  scan_out;
+  logic [27:0]  scan_out;
 
   dcmp dut (
     .clk           (clk),
@@ -68,7 +68,7 @@ module dcmp_tb;
     .irq           (irq),
     .test_mode     (1'b0),
     .scan_en       (1'b0),
-    .scan_in       (26'd0),
+    .scan_in       (28'd0),
     .scan_out      (scan_out)
   );
 

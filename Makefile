@@ -1,0 +1,105 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_WORK := $(CURDIR)/build/flow
+FLOW_CORES ?= 6
+FLOW_VARIANT ?= base
+
+PARTITIONS := dcmp_compressor dcmp_stream
+LEVELS := $(PARTITIONS) dcmp
+
+DCMP_RTL_DIR ?= $(CURDIR)/rtl
+DCMP_SDC_DIR ?= $(CURDIR)/constraints
+include flow/rtl_files.mk
+
+# The platform sets DONT_USE_CELLS with '=', so only the command line can
+# extend it. DFFHQx4 has no scan twin, so every flop must map to DFFHQN.
+# SLVT stays out of synthesis, and timing repair brings it in where a path
+# needs it.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+SYNTH_DONT_USE := $(DONT_USE) *_ASAP7_75t_SL
+
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(FLOW_WORK)/$(1) \
+  FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS="$(2)" \
+  DCMP_RTL_DIR=$(DCMP_RTL_DIR) DCMP_SDC_DIR=$(DCMP_SDC_DIR)
+results = $(FLOW_WORK)/$(1)/results/asap7/$(1)/$(FLOW_VARIANT)
+
+# CONTENT HASHES
+# A stage runs again when the content of its inputs or its settings change,
+# whatever the file dates say. Each hash includes the one of the stage
+# before, and the top's includes its partitions' views.
+digest = $(firstword $(shell (cat $(1) 2>/dev/null; echo '$(2)') | sha256sum))
+settings := $(foreach name,$(sort $(filter DCMP_%,$(.VARIABLES))),$(name)=$($(name))) $(FLOW_VARIANT)
+
+rtl_dcmp_compressor := $(DCMP_COMPRESSOR_RTL)
+rtl_dcmp_stream := $(DCMP_STREAM_RTL)
+rtl_dcmp := $(DCMP_TOP_RTL)
+
+$(foreach level,$(LEVELS),$(eval synth_inputs_$(level) := \
+  $(addprefix $(DCMP_RTL_DIR)/,$(rtl_$(level))) $(DCMP_SDC_DIR)/$(level)_flow.sdc \
+  flow/common.mk flow/$(level)/config.mk))
+$(foreach level,$(LEVELS),$(eval floorplan_inputs_$(level) := \
+  flow/$(level)/floorplan.tcl flow/$(level)/pdn.tcl flow/scripts/floorplan_util.tcl \
+  flow/scripts/scan_swap.tcl flow/scripts/report_area.tcl))
+place_inputs := flow/scripts/scan_stitch.tcl flow/scripts/scan_check.tcl flow/scripts/place_report.tcl \
+  flow/scripts/report_area.tcl
+
+$(foreach level,$(PARTITIONS), \
+  $(eval synth_hash_$(level) := $(call digest,$(synth_inputs_$(level)),$(rtl_$(level)) $(SYNTH_DONT_USE) $(settings))) \
+  $(eval floorplan_hash_$(level) := $(call digest,$(floorplan_inputs_$(level)),$(synth_hash_$(level)) $(DONT_USE))) \
+  $(eval place_hash_$(level) := $(call digest,$(place_inputs),$(floorplan_hash_$(level)))) \
+  $(eval views_hash_$(level) := $(call digest,flow/scripts/write_views.tcl,$(place_hash_$(level)))))
+synth_hash_dcmp := $(call digest,$(synth_inputs_dcmp),$(rtl_dcmp) $(SYNTH_DONT_USE) $(settings) \
+  $(foreach level,$(PARTITIONS),$(views_hash_$(level))))
+floorplan_hash_dcmp := $(call digest,$(floorplan_inputs_dcmp),$(synth_hash_dcmp) $(DONT_USE))
+place_hash_dcmp := $(call digest,$(place_inputs),$(floorplan_hash_dcmp))
+
+# STAGES
+# $(1) level, $(2) stage, $(3) hash, $(4) result that must exist, $(5) command
+define stage
+@stamp=$(call results,$(1))/$(2).stamp; \
+if [ -f $(call results,$(1))/$(4) ] && [ "$$(cat $$stamp 2>/dev/null)" = "$(3)" ]; then \
+  echo "$(2)-$(1): up to date"; \
+else \
+  rm -f $$stamp && \
+  $(5) && \
+  test -f $(call results,$(1))/$(4) && \
+  echo "$(3)" > $$stamp; \
+fi
+endef
+
+views_run = $(call orfs,$(1),$(DONT_USE)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \
+  RUN_LOG_NAME_STEM=views_$(2) CORNERS=$(2)
+
+.PHONY: synth place $(addprefix synth-,$(LEVELS)) $(addprefix floorplan-,$(LEVELS)) \
+  $(addprefix place-,$(LEVELS)) $(addprefix views-,$(PARTITIONS)) \
+  $(addprefix image-,$(LEVELS)) $(addprefix clean-,$(LEVELS))
+
+synth: $(addprefix synth-,$(LEVELS))
+place: $(addprefix place-,$(LEVELS))
+
+$(addprefix synth-,$(LEVELS)): synth-%:
+	$(call stage,$*,synth,$(synth_hash_$*),1_synth.odb,$(call orfs,$*,$(SYNTH_DONT_USE)) clean_synth && $(call orfs,$*,$(SYNTH_DONT_USE)) synth)
+
+$(addprefix floorplan-,$(LEVELS)): floorplan-%: synth-%
+	$(call stage,$*,floorplan,$(floorplan_hash_$*),2_floorplan.odb,$(call orfs,$*,$(DONT_USE)) do-floorplan)
+
+$(addprefix place-,$(LEVELS)): place-%: floorplan-%
+	$(call stage,$*,place,$(place_hash_$*),3_place.odb,$(call orfs,$*,$(DONT_USE)) do-place)
+
+# PARTITION VIEWS
+# Each corner's Liberty view is written in a session of its own.
+$(addprefix views-,$(PARTITIONS)): views-%: place-%
+	$(call stage,$*,views,$(views_hash_$*),$*_fast.lib,$(call views_run,$*,slow) && $(call views_run,$*,fast))
+
+synth-dcmp: views-dcmp_compressor views-dcmp_stream
+
+# LAYOUT PICTURES
+$(addprefix image-,$(LEVELS)): image-%: place-%
+	$(call orfs,$*,$(DONT_USE)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/save_image.tcl \
+	  RUN_LOG_NAME_STEM=image DCMP_IMAGE=$(FLOW_WORK)/$*/$*_place.png
+
+$(addprefix clean-,$(LEVELS)): clean-%:
+	rm -rf $(FLOW_WORK)/$*

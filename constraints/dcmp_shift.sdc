@@ -1,0 +1,84 @@
+# CLOCKS
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# MODE
+# Shift mode holds scan enable high, so every scan flop takes SI and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+# Test mode is held high through the whole scan test, so the resets bypass their synchronizers.
+set_case_analysis 1 [get_ports test_mode]
+
+# VARIATION
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set clk_outside [at_mean_arrival clk]
+set pclk_outside [at_mean_arrival pclk]
+
+# INPUT STREAM
+set stream_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast}]
+set_input_delay {*}$clk_outside -max 400 $stream_inputs
+set_input_delay {*}$clk_outside -min 0 $stream_inputs
+set_output_delay {*}$clk_outside -max 450 [get_ports s_axis_tready]
+set_output_delay {*}$clk_outside -min 0 [get_ports s_axis_tready]
+
+# OUTPUT STREAM
+set stream_outputs [get_ports {m_axis_tdata[*] m_axis_tkeep[*] m_axis_tvalid m_axis_tlast}]
+set_output_delay {*}$clk_outside -max 450 $stream_outputs
+set_output_delay {*}$clk_outside -min 0 $stream_outputs
+set_input_delay {*}$clk_outside -max 400 [get_ports m_axis_tready]
+set_input_delay {*}$clk_outside -min 0 [get_ports m_axis_tready]
+
+# APB AND INTERRUPT
+set apb_inputs [get_ports {apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]}]
+set_input_delay {*}$pclk_outside -max 4000 $apb_inputs
+set_input_delay {*}$pclk_outside -min 0 $apb_inputs
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]
+set_output_delay {*}$pclk_outside -max 4000 $apb_outputs
+set_output_delay {*}$pclk_outside -min 0 $apb_outputs
+
+# SCAN
+# Chains 0 to 26 run on clk.
+set clk_scan_in {}
+set clk_scan_out {}
+for {set chain 0} {$chain < 27} {incr chain} {
+    lappend clk_scan_in [get_ports "scan_in\[$chain\]"]
+    lappend clk_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$clk_outside -max 4000 $clk_scan_in
+set_input_delay {*}$clk_outside -min 0 $clk_scan_in
+set_output_delay {*}$clk_outside -max 4000 $clk_scan_out
+set_output_delay {*}$clk_outside -min 0 $clk_scan_out
+
+# Chain 27 holds the pclk flops, so its ports are timed on pclk like the APB.
+set_input_delay {*}$pclk_outside -max 4000 [get_ports {scan_in[27]}]
+set_input_delay {*}$pclk_outside -min 0 [get_ports {scan_in[27]}]
+set_output_delay {*}$pclk_outside -max 4000 [get_ports {scan_out[27]}]
+set_output_delay {*}$pclk_outside -min 0 [get_ports {scan_out[27]}]
+
+# RESETS
+# Both resets are asynchronous at the pins and only the synchronizers (or their test bypass) see them. A bound of 1,000 ps, the functional clk period, replaces the recovery check.
+set_max_delay -ignore_clock_latency 1000 -from [get_ports {rst_n presetn}]
+# The reset pins have no clock, so there is no edge to hold against.
+set_false_path -hold -from [get_ports {rst_n presetn}]
+
+# CLOCK CROSSINGS
+# clk and pclk are asynchronous. Control bits cross through two-flop synchronizers and counter snapshots are held stable under a request and acknowledge, so each crossing is bounded to 1,000 ps, the functional clk period, instead of timed against the other clock.
+set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk] -to [get_clocks pclk]
+# The same bound holds from pclk to clk.
+set_max_delay -ignore_clock_latency 1000 -from [get_clocks pclk] -to [get_clocks clk]
+# Hold between asynchronous clocks has no meaning and is left to the synchronizers.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+# Hold is left to the synchronizers in this direction as well.
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

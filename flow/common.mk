@@ -1,0 +1,42 @@
+export DCMP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+DCMP_RTL_DIR ?= $(DCMP_ROOT)/rtl
+DCMP_SDC_DIR ?= $(DCMP_ROOT)/constraints
+export DCMP_SCRIPTS := $(DCMP_ROOT)/flow/scripts
+
+include $(DCMP_ROOT)/flow/rtl_files.mk
+
+export PLATFORM = asap7
+
+# LIBRARIES AND CORNERS
+# LVT comes first so that flops, tie cells and clock buffers are LVT.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+# The SRAM has a typical view only, which stands in at both corners.
+DCMP_SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export ADDITIONAL_LEFS += $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS += $(DCMP_SRAM_LIB)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(DCMP_SRAM_LIB) $(DCMP_SLOW_VIEWS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(DCMP_SRAM_LIB) $(DCMP_FAST_VIEWS)
+
+# SYNTHESIS
+# The stock adder map (FAx1, HAxp5) and the second ABC pass in synth are
+# slower at 1 GHz than ABC's own mapping of the adders.
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# FLOORPLAN
+export CORE_AREA = $(DIE_AREA)
+export MAKE_TRACKS = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+export POST_FLOORPLAN_TCL = $(DCMP_SCRIPTS)/scan_swap.tcl
+export POST_PDN_TCL = $(DCMP_SCRIPTS)/report_area.tcl
+
+# PLACEMENT
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(DCMP_SCRIPTS)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(DCMP_SCRIPTS)/place_report.tcl

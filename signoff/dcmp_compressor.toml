@@ -1,0 +1,37 @@
+include = "signoff/dcmp_compressor.limits.toml"
+design = "designs/dcmp_compressor.json"
+
+[files]
+synth = "build/flow/dcmp_compressor/results/asap7/dcmp_compressor/base/1_2_yosys.v"
+odb = "build/flow/dcmp_compressor/results/asap7/dcmp_compressor/base/6_final.odb"
+gds = "build/flow/dcmp_compressor/results/asap7/dcmp_compressor/base/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/dcmp_compressor_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dcmp_compressor_shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "chains are stitched after placement, and the RTL ties scan_out low"
+
+# PORT BUDGETS
+# The partition keeps 30% of the period at its side of a boundary path.
+[[timing.port]]
+name = "*"
+input_pct = [0, 70]
+output_pct = [0, 70]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
