@@ -103,3 +103,4 @@ $(addprefix image-,$(LEVELS)): image-%: place-%
 
 $(addprefix clean-,$(LEVELS)): clean-%:
 	rm -rf $(FLOW_WORK)/$*
+include ci.mk
