@@ -16,7 +16,7 @@ The implementation plan was reviewed before design work by working concrete case
      - Tuples A, B, A on one lane. The miss rule wrote B over A at location 0, so the second A missed again. The dictionary never grew past one entry and nearly every block went raw.
      - high
      - On a miss the update location is the valid count, or the last location when the dictionary is full, so every miss adds an entry.
-     - ``+test=data`` (A, B, A, then 48 distinct tuples and the first again, then 49 distinct tuples and the first, and cycles of 48 and 49 tuples, each payload compared byte for byte with the reference model). Planned: a compression-ratio figure on a text workload
+     - ``+test=data`` (A, B, A, then ``DICT_ENTRIES`` distinct tuples and the first again, then one more distinct tuple and the first, each payload compared byte for byte with the reference model), and the model's tests of the same cases, which also print the compression ratio of the text workload
    * - DR-2
      - Two all-zero blocks on one lane. The dictionary kept the first block's entry, so the second block's first tuple was coded as a run, which a decoder starting from an empty dictionary cannot follow.
      - high
@@ -31,7 +31,7 @@ The implementation plan was reviewed before design work by working concrete case
      - A zero block on lane 0, then a random block on lane 1 that passed 4,032 bytes at tuple 949. The early raw report let the collector read the block buffer while the tuple reader still needed words 237 to 255 of the same single-port macro.
      - medium
      - A block is reported done only after its last tuple. The interface specification (Compressor ports) gives the owner of each macro in every phase.
-     - ``+test=data`` (a zero block then a random block on the next lane, and code streams of 4,031, 4,032 and 4,033 bytes). Planned: an assertion that no macro gets two accesses in one cycle
+     - ``+test=data`` (a zero block then a random block on the next lane, and code streams of 4,031, 4,032 and 4,033 bytes), with assertions in the block buffers and the compressor that no macro has two requesters in one cycle, active in every run
    * - DR-5
      - Every value repeated three times. Each third tuple ends a run and needs the run code and a miss code in one cycle, more than the packer took. Stalling would cost 341 cycles a block (1,365 a lane), and not stalling loses bits.
      - medium
@@ -56,7 +56,7 @@ The implementation plan was reviewed before design work by working concrete case
      - ``m_axis_tready`` low from cycle 0 at full input rate. Each lane holds four blocks, so the dealer first stalled at block 16, having pushed 16 CRC entries into a header queue of 8.
      - medium
      - The header queue holds 16 entries, and the dealer also stalls on a full queue.
-     - ``+test=backpressure`` (``m_axis_tready`` low for 10,000 cycles at full input rate and then released, every header checked). Planned: an assertion that the header queue never overflows
+     - ``+test=backpressure`` (``m_axis_tready`` low for 10,000 cycles at full input rate and then released, every header checked), with an assertion in the header queue that it is never reserved when full
    * - DR-10
      - A 160 um outline with a 95 um compressor and a 60 um stream partition left 5 um for the channel and the spine. About 420 lane nets had to leave sideways under the stream partition against about 215 usable tracks.
      - high
@@ -91,7 +91,7 @@ The implementation plan was reviewed before design work by working concrete case
      - A raw block on one lane followed by a compressed block on the next. With different read latencies for lanes or sources, words of the two lanes could meet on the merged collect bus in one cycle.
      - high
      - One fixed latency for every lane and both sources (5 cycles inside a lane, 8 at the stream's ports), and at most one credit a cycle.
-     - ``+test=workload`` and ``+test=data`` (raw and compressed blocks on successive lanes at full rate, every byte compared). Planned: an assertion that at most one lane drives the merged bus in a cycle
+     - ``+test=workload`` and ``+test=data`` (raw and compressed blocks on successive lanes at full rate, every byte compared), with an assertion at the merge stage that at most one lane answers in a cycle
    * - R2-4
      - ``rst_n`` during a counter read. The reset could change the value while the ``pclk`` side was taking it, and the read returned a corrupt value with ``apb_pslverr`` low.
      - medium
