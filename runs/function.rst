@@ -11,7 +11,7 @@ All three levels run the top's self-checking testbench (ten runs, ``tb/dcmp_tb.s
      - dcmp_compressor
      - dcmp_stream
    * - bench
-     - 14 of 14 items, 42 to 51 s
+     - 14 of 14 items, 61 s (7.4 s of simulation)
      - 13 of 13
      - 13 of 13
    * - coverage (lines, branches)
@@ -21,7 +21,7 @@ All three levels run the top's self-checking testbench (ten runs, ``tb/dcmp_tb.s
    * - mutants caught (all, control)
      - 86.7%, 95%
      - 96.7%, 90%
-     - 96.7%, 85%
+     - 96.7%, 90%
 
 Figures of the sustained workload (``+test=workload``, 64 mixed blocks, input always valid and output always ready)::
 
@@ -48,6 +48,13 @@ The survivors that remain, with why the bench does not see them:
 * Bit 23 of a ``LANE_RAW`` counter stuck at 0: needs 8 million raw blocks.
 * The compressors leaving reset with the top logic rather than a cycle later: no port shows the difference.
 * ``lane_active`` stuck at 1: the lane's clock gate stays open, which costs power and changes no output. The proof that would replace it did not finish on this design.
-* ``start_pointer`` in ``dcmp_lane_control`` (two mutants, one at each level): the block buffer that a lane starts after a reset or a long stall. These need a directed case that stalls a lane with both buffers full for an odd and an even number of cycles, which is not written yet.
-* In the stream partition's draw: the CRC's clock-gate enable with its reset term inverted and the funnel's output gate stuck open (power only), bit 0 of the collector's word-credit count stuck at 0, and the header queue's occupancy when a reserve and a pop fall in one cycle. Why the runs miss the last two has not been analysed, and they are open for better tests.
+* ``start_pointer`` in ``dcmp_lane_control`` (two mutants, one at each level, both of which toggle the pointer in every cycle in which no block starts). The backpressure run now stalls the output with every lane full for 1, 2, 5, 64, 255, 256, 1,023 and 1,024 cycles, and neither mutant is caught. From the RTL we do not expect a port test to catch them. A lane's buffers fill in strict alternation, and the newer of two filled buffers can only become ready to start after the older block's output queue has been freed, by which time the older block has started. The mutated pointer therefore starts the same buffer as the correct one, at most one cycle later, and the interface specification fixes no latency that would show that cycle.
+* In the stream partition's draw: the CRC's clock-gate enable with its reset term inverted and the funnel's output gate stuck open (power only), and bit 0 of the collector's word-credit count stuck at 0. With that bit stuck the collector issues no credit while exactly one word slot is free, so it uses 15 of its 16 slots. After an output stall a payload word can then arrive a cycle later. Every run still passes with it, and the number of blocks taken in behind each stall of ``+test=backpressure`` stays the same (16 and 20). The interface specification gives no output timing or holding capacity that depends on the sixteenth slot.
 * In the compressor's draw: the reset of the tuple reader's ``tuple_first`` lost, and bit 5 of its word address's reset value inverted. Not analysed yet.
+
+The header queue's occupancy with a reserve and a pop in one cycle is now caught, in ``+test=backpressure``. The run deals 48 small blocks, each of which starts one cycle later against the block four places before it, so that a reservation meets that block's header pop in one cycle at least once. It then stalls the output behind 24 more small blocks until the header queue is full. With the mutant the occupancy reads one short, a seventeenth block is dealt, and its header entry overwrites the oldest one::
+
+    backpressure: 24 small blocks taken in while the output stalled
+    ERROR at 55986.500 ns, clk cycle 55986: block 112: CRC 0x2eaef1e0, expected 0x0953dbdf
+
+Without the mutant 20 of the 24 are taken in. The run fails if all 24 are taken in, because the header queue has then not filled. That check was seen to fail with 12 small blocks in place of 24.

@@ -703,10 +703,15 @@ module dcmp_tb;
   endtask
 
   // BACKPRESSURE
+  localparam int SWEEP_BLOCKS = 48;
+  localparam int SWEEP_GAP    = 63;           // idle cycles before a swept block, one more every fourth block
+
   task automatic test_backpressure();
     int second_start;
     int count_before;
     int last_accepted;
+    int stall_lengths [8];
+    int small_taken;
     load_set("backpressure");
     compare_on = 1'b1;
 
@@ -736,6 +741,51 @@ module dcmp_tb;
     check_quiet();
     check_stream_done();
     check_counters();
+
+    // stalls of odd and even length with every lane full
+    compare_on = 1'b0;
+    stall_lengths = '{1, 2, 5, 64, 255, 256, 1023, 1024};
+    push_beats(second_start, set_beat_count - second_start);
+    foreach (stall_lengths[index]) begin
+      sink_mode = 2;
+      wait_clk(stall_lengths[index]);
+      sink_mode = 0;
+      wait_clk(300 + 13 * index);
+    end
+    wait_idle(40000);
+    check_quiet();
+
+    // header pops against reservations
+    // Each block starts one cycle later against the block four places before it, so that its
+    // reservation sweeps over that block's header pop and falls in the same cycle at least once.
+    for (int block = 0; block < SWEEP_BLOCKS; block++) begin
+      while (source_queue.size() != 0) @(posedge clk);
+      wait_clk(SWEEP_GAP + block / 4);
+      push_marked_block(block);
+    end
+    wait_idle(20000);
+    check_quiet();
+
+    // header queue full behind a stalled output
+    sink_mode = 2;
+    count_before = blocks_accepted;
+    for (int block = 0; block < 24; block++) push_marked_block(SWEEP_BLOCKS + block);
+    wait_clk(24 * BLOCK_BEATS + 2000);
+    small_taken = blocks_accepted - count_before;
+    $display("backpressure: %0d small blocks taken in while the output stalled", small_taken);
+    sink_mode = 0;
+    wait_idle(20000);
+    check_quiet();
+    check_counters();
+    if (small_taken >= 24) fail("every small block was taken in behind a stalled output, so the header queue never filled");
+  endtask
+
+  // Zero blocks with one marked beat code to a few words, and each has its own CRC.
+  task automatic push_marked_block(int number);
+    logic [127:0] mark;
+    mark = {32'h4D41_524B, 32'(number), 32'(number * 7 + 1), 32'h0000_0001};
+    for (int beat = 0; beat < BLOCK_BEATS; beat++)
+      source_queue.push_back({beat == BLOCK_BEATS - 1, (beat == (number * 37) % BLOCK_BEATS) ? mark : 128'd0});
   endtask
 
   // FRAMING
@@ -1635,7 +1685,7 @@ module dcmp_tb;
     endcase
 
     $display("%s: %0d blocks checked, %0d resets of clk seen, %0d register checks", test_name, blocks_checked, markers, checks);
-    $display("BENCH PASS");
+    if (!failed) $display("BENCH PASS");
     $finish;
   end
 
