@@ -39,7 +39,7 @@ rtl_dcmp := $(DCMP_TOP_RTL)
 
 $(foreach level,$(LEVELS),$(eval synth_inputs_$(level) := \
   $(addprefix $(DCMP_RTL_DIR)/,$(rtl_$(level))) $(DCMP_SDC_DIR)/$(level)_flow.sdc \
-  flow/common.mk flow/$(level)/config.mk))
+  flow/common.mk flow/$(level)/config.mk $(wildcard flow/$(level)/synth.tcl)))
 $(foreach level,$(LEVELS),$(eval floorplan_inputs_$(level) := \
   flow/$(level)/floorplan.tcl flow/$(level)/pdn.tcl flow/scripts/floorplan_util.tcl \
   flow/scripts/scan_swap.tcl flow/scripts/report_area.tcl))
@@ -100,6 +100,19 @@ synth-dcmp: views-dcmp_compressor views-dcmp_stream
 $(addprefix image-,$(LEVELS)): image-%: place-%
 	$(call orfs,$*,$(DONT_USE)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/save_image.tcl \
 	  RUN_LOG_NAME_STEM=image DCMP_IMAGE=$(FLOW_WORK)/$*/$*_place.png
+
+# PLACEMENT CHECKS
+# ci-flow runs the compressor through detailed placement and fails on an
+# unconstrained endpoint, a constraint that matches nothing, an illegal macro
+# or an unconnected supply. CI_CHECK_DB and CI_CHECK_SDC put another database
+# or SDC of the level under the same checks.
+.PHONY: ci-flow $(addprefix ci-check-,$(LEVELS))
+
+ci-flow: ci-check-dcmp_compressor
+
+$(addprefix ci-check-,$(LEVELS)): ci-check-%: place-%
+	$(call orfs,$*,$(DONT_USE)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/ci_check.tcl \
+	  RUN_LOG_NAME_STEM=ci_check CI_CHECK_DB=$(CI_CHECK_DB) CI_CHECK_SDC=$(CI_CHECK_SDC)
 
 $(addprefix clean-,$(LEVELS)): clean-%:
 	rm -rf $(FLOW_WORK)/$*

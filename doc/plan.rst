@@ -123,7 +123,28 @@ At the per-level delays implied by the design review's 23-level figures (DR-11),
 Trial synthesis
 ~~~~~~~~~~~~~~~
 
-The cell count of each level at the first synthesis, and the ``DICT_ENTRIES`` value chosen from it, are recorded here.
+The first synthesis ran through the flow with LVT first in the Vt list and SLVT kept out. The run record on trial synthesis has the reports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Planned cells
+     - Synthesized cells
+   * - compressor, 48 entries
+     - 22,000
+     - 17,006
+   * - compressor, 64 entries
+     - 22,000
+     - 20,061
+   * - stream partition
+     - 18,000
+     - 27,348
+   * - top, own logic
+     - 9,000
+     - about 15,700
+
+We set ``DICT_ENTRIES`` to 64, the depth nearest 22,000 cells. Stage D closed at placement at both depths, with +80 ps at 48 entries and +89 ps at 64 (SS, ideal clocks, 5% derate, 30 ps uncertainty), so the loop does not limit the depth. No SLVT cell was needed at placement at either partition, so the SLVT share is 0% so far against the 35% cap. The stream partition and the top are over their planned sizes and under the specification's ceilings, mostly because every stored bit of their buffers is a flop and a load mux. The compressor outline grew to 124.956 x 98.550 um for 50% row utilization, and the stream partition to 161.028 x 45.360 um for 52.8%.
 
 Stream partition
 ----------------
@@ -191,14 +212,14 @@ A revision B tree at the edge of its tolerance therefore still leaves 15 - 10 = 
 Floorplan
 ---------
 
-The engine is about 515 x 175 um, close to 3:1. The four compressors sit in a row along the south edge with their pins facing north, and the stream partition sits at the center of the north band. From south to north the height is:
+The engine is 515.052 x 174.960 um, close to 3:1. The four compressors sit in a row along the south edge with their pins facing north, and the stream partition sits at the center of the north band. From south to north the height is:
 
-* compressors, 100 um (y 0 to 100)
-* channel, at most 10 um (y 100 to 110)
-* spine region, 20 um (y 110 to 130)
-* stream partition and the top's logic beside it, 45 um (y 130 to 175)
+* compressors, 98.55 um (y 0 to 98.55)
+* channel, 9.72 um (y 98.55 to 108.27)
+* spine region, 21.33 um (y 108.27 to 129.60)
+* stream partition and the top's logic beside it, 45.36 um (y 129.60 to 174.96)
 
-The width is 4 x 125 + 3 x 5 = 515 um, so the channels between compressors are 5 um.
+The width is 4 x 124.956 + 3 x 5.076 = 515.052 um, so the channels between compressors are 5.076 um. The plan's estimates were 125 x 100 um for a compressor and 90 x 45 um for the stream partition. The stream partition came out 161 um wide at its 54% target because of its storage, which the north band has room for.
 
 .. list-table::
    :header-rows: 1
@@ -209,23 +230,23 @@ The width is 4 x 125 + 3 x 5 = 515 um, so the channels between compressors are 5
      - Orientation
    * - ``u_compressor_0``
      - 0, 0
-     - 125 x 100
+     - 124.956 x 98.550
      - R0
    * - ``u_compressor_1``
-     - 130, 0
-     - 125 x 100
+     - 130.032, 0
+     - 124.956 x 98.550
      - R0
    * - ``u_compressor_2``
-     - 260, 0
-     - 125 x 100
+     - 260.064, 0
+     - 124.956 x 98.550
      - R0
    * - ``u_compressor_3``
-     - 390, 0
-     - 125 x 100
+     - 390.096, 0
+     - 124.956 x 98.550
      - R0
    * - ``u_stream``
-     - 212.5, 130
-     - 90 x 45
+     - 177.012, 129.600
+     - 161.028 x 45.360
      - R0
 
 Every compressor is placed in R0, so every lane has its deal pins to the west of its collect pins. The spine region runs the full width under the stream partition, so every horizontal bus of the top (deal broadcast, collect merge, done reports) has its own tracks there and never passes through a channel. The top's logic fills the north band on either side of the stream partition: the input stage and the APB registers, crossing and counters to the west, and the output buffer to the east. Top-level cells stay out of the channels, because tap insertion leaves rows under 14 um beside a block without taps. The channels carry only the short vertical drops to the compressor pins.

@@ -30,10 +30,19 @@ export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
 # FLOORPLAN
-export CORE_AREA = $(DIE_AREA)
+# The core starts one row above the die's south edge. On a rail that lies on
+# the die edge pdngen removes every via (PDN-0195), and the bottom row's
+# ground was left floating.
+export CORE_AREA = $(word 1,$(DIE_AREA)) $(shell awk 'BEGIN { printf "%.3f", $(word 2,$(DIE_AREA)) + 0.27 }') \
+  $(wordlist 3,4,$(DIE_AREA))
 export MAKE_TRACKS = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 export POST_FLOORPLAN_TCL = $(DCMP_SCRIPTS)/scan_swap.tcl
 export POST_PDN_TCL = $(DCMP_SCRIPTS)/report_area.tcl
+
+# REPORTS
+# The stock metrics report costs about half a minute a stage, and
+# place_report.tcl gives what the placement is judged by.
+export SKIP_REPORT_METRICS = 1
 
 # PLACEMENT
 export GPL_TIMING_DRIVEN = 1

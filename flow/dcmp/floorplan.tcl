@@ -42,13 +42,17 @@ place_partition u_stream $stream_x $stream_y
 # CHANNELS
 # Top cells stay out of the gaps between the compressors and out of the
 # channel above them, which carry only the drops to the compressor pins.
-# Rows there would also be too short for taps.
+# Every row below the channel's top edge is removed. Rows in the gaps would
+# be too short for taps, their bottom rail on the die edge would get no vias
+# from pdngen, and taps in the channel would stand under the blockage.
 set channel 9.72
-for { set lane 0 } { $lane < 3 } { incr lane } {
-  set gap_x [expr { ($lane + 1) * $compressor_width + $lane * $lane_gap }]
-  create_blockage -region [list $gap_x 0 [expr { $gap_x + $lane_gap }] $compressor_height]
+set channel_top [expr { $compressor_height + $channel }]
+foreach row [$block getRows] {
+  if { [[$row getBBox] yMax] <= [ord::microns_to_dbu $channel_top] } {
+    odb::dbRow_destroy $row
+  }
 }
-create_blockage -region [list 0 $compressor_height $width [expr { $compressor_height + $channel }]]
+create_blockage -region [list 0 $compressor_height $width $channel_top]
 
 # PINS
 # The input stream enters in the west and the output stream leaves in the

@@ -1,23 +1,24 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
 
-# Cells, macros, blockages and pins, without the supply grid. Cells are
-# coloured by their first level of hierarchy, eight groups at most.
+# Cells, macros, blockages and pins, without the supply grid. Cells of the
+# eight largest units (first level of hierarchy) are coloured.
 proc draw_placement { } {
-  set groups {}
+  set units {}
   foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if { [$inst isBlock] || ![regexp {^([^/]+)/} $name -> unit] } {
-      continue
+    if { ![$inst isBlock] && [regexp {^([^/]+)/} [$inst getName] -> unit] } {
+      dict lappend units $unit [$inst getName]
     }
-    if { ![dict exists $groups $unit] } {
-      if { [dict size $groups] == 8 } {
-        continue
-      }
-      dict set groups $unit [dict size $groups]
-      utl::info FLW 981 "save_image: $unit in highlight group [dict get $groups $unit]"
+  }
+  set sizes [lmap {unit names} $units { list $unit [llength $names] }]
+  set group 0
+  foreach entry [lrange [lsort -integer -decreasing -index 1 $sizes] 0 7] {
+    lassign $entry unit size
+    utl::info FLW 981 "save_image: $unit ($size cells) in highlight group $group"
+    foreach name [dict get $units $unit] {
+      gui::highlight_inst $name $group
     }
-    gui::highlight_inst $name [dict get $groups $unit]
+    incr group
   }
 
   gui::fit
