@@ -142,9 +142,9 @@ The first synthesis ran through the flow with LVT first in the Vt list and SLVT 
      - 27,348
    * - top, own logic
      - 9,000
-     - about 15,700
+     - 21,469
 
-We set ``DICT_ENTRIES`` to 64, the depth nearest 22,000 cells. Stage D closed at placement at both depths, with +80 ps at 48 entries and +89 ps at 64 (SS, ideal clocks, 5% derate, 30 ps uncertainty), so the loop does not limit the depth. No SLVT cell was needed at placement at either partition, so the SLVT share is 0% so far against the 35% cap. The stream partition and the top are over their planned sizes and under the specification's ceilings, mostly because every stored bit of their buffers is a flop and a load mux. The compressor outline grew to 124.956 x 98.550 um for 50% row utilization, and the stream partition to 161.028 x 45.360 um for 52.8%.
+We set ``DICT_ENTRIES`` to 64, the depth nearest 22,000 cells. Stage D closed at placement at both depths, with +80 ps at 48 entries and +89 ps at 64 (SS, ideal clocks, 5% derate, 30 ps uncertainty), so the loop does not limit the depth. No SLVT cell was needed at placement at either partition, so the SLVT share is 0% so far against the 35% cap. The stream partition and the top are over their planned sizes, and the top's own logic is over the specification's 18,000 while within the 1.5 times that the size check allows, mostly because every stored bit of their buffers is a flop and a load mux. The compressor outline grew to 124.956 x 98.550 um for 50% row utilization, and the stream partition to 161.028 x 45.360 um for 52.8%.
 
 Stream partition
 ----------------

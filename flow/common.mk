@@ -20,8 +20,9 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(DCMP_SRAM_LIB) $(DCMP_SLOW_VIEWS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(DCMP_SRAM_LIB) $(DCMP_FAST_VIEWS)
 
 # SYNTHESIS
-# The stock adder map (FAx1, HAxp5) and the second ABC pass in synth are
-# slower at 1 GHz than ABC's own mapping of the adders.
+# The stock adder map (FAx1, HAxp5) is slow at 1 GHz, so the adders are left
+# to the flow's ABC mapping. -noabc skips only the ABC pass inside Yosys's
+# synth command, since the flow runs its own ABC afterwards.
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0

@@ -24,8 +24,8 @@ The first synthesis of each level ran through the committed flow (``make synth-<
      - about 6,000 are load-enable muxes of buffer storage
    * - top, own logic
      - 9,000
-     - about 15,700
-     - scratch synthesis with the partitions as black boxes
+     - 21,469
+     - partitions as black boxes
 
 Stage D after detailed placement at SS, ideal clocks, 5% derate and 30 ps uncertainty (from ``3_detailed_place.rpt``)::
 
@@ -34,6 +34,6 @@ Stage D after detailed placement at SS, ideal clocks, 5% derate and 30 ps uncert
 
 The loop closes at 64 with as much margin as at 48, because the extra prefix level is small against the fanout buffering that both depths need. We set ``DICT_ENTRIES`` to 64, the depth nearest the planned 22,000 cells that the plan allows. Throughput does not depend on it.
 
-The stream partition and the top are over their planned sizes and under the specification's ceilings (36,000 and 18,000 cells). Most of the excess is storage: the 8-beat input and output buffers, the collector's 16-word buffer and the header queue. ASAP7 has no enable flop, so every stored bit costs a flop and a mux. Per-entry clock gates would remove most of the muxes, and are left for a later pass.
+The stream partition and the top are over their planned sizes. The stream partition is under the specification's ceiling of 36,000 cells, and the top's own logic is over its 18,000 while within the 1.5 times that the size check allows. Most of the excess is storage: the 8-beat input and output buffers, the collector's 16-word buffer and the header queue. ASAP7 has no enable flop, so every stored bit costs a flop and a mux. Per-entry clock gates would remove most of the muxes, and are left for a later pass.
 
 Not run: SLVT is not used at synthesis, so the SLVT share at this stage is 0%. Timing repair at placement also added none (see the placement record).

@@ -1,0 +1,78 @@
+Runs
+====
+
+One row for each run that decided something. WNS and TNS are setup at SS after the stage reached, with ideal clocks before the clock tree. Hold, overflow and DRC are filled in once a run reaches the clock tree and routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - first placement, 48 entries
+     - dcmp_compressor
+     - detailed placement
+     - -56.2
+     - -53,413
+     - not run
+     - not run
+     - not run
+     - 17,006 cells at synthesis
+     - placement-a
+   * - placement at 64 entries, trial outline
+     - dcmp_compressor
+     - detailed placement
+     - -107.4 (+88.6 register to register)
+     - -151,136
+     - not run
+     - not run
+     - not run
+     - 20,061 cells, 59.3% of rows
+     - trial-synthesis
+   * - first placement
+     - dcmp_stream
+     - detailed placement
+     - -58.0
+     - -99,267
+     - not run
+     - not run
+     - not run
+     - 27,348 cells at synthesis
+     - placement-a
+   * - second placement
+     - dcmp_compressor
+     - detailed placement
+     - +61.4
+     - 0
+     - not run
+     - not run
+     - not run
+     - 19,692 cells, 49.9% of rows
+     - placement-a
+   * - second placement
+     - dcmp_stream
+     - detailed placement
+     - +66.2
+     - 0
+     - not run
+     - not run
+     - not run
+     - 26,213 cells, 52.8% of rows
+     - placement-a
+   * - first placement
+     - dcmp
+     - detailed placement
+     - -8.8
+     - -8.8
+     - not run
+     - not run
+     - not run
+     - 21,827 cells of its own
+     - placement-top
