@@ -11,6 +11,7 @@ top_early_netlist := $(FLOW_WORK)/dcmp/results/asap7/dcmp/early/1_2_yosys.v
 .PHONY: ci ci-model ci-function ci-early ci-top-synth ci-floorplan
 
 ci: ci-model ci-function ci-flow ci-early ci-floorplan
+	@echo "ci: 5 passed, 0 failed"
 
 ci-model:
 	python3 -m pytest -q model

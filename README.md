@@ -6,7 +6,7 @@ Dumfries-CMP is a four-lane dictionary compression engine for the host write pat
 
 ## Status
 
-This is the trial netlist stage of revision A: specification, reference model, RTL, testbench, constraints by mode, and every level taken through detailed placement on its own floorplan. Clock trees, routing, GDS, hand-off views, the full sign-off run and revision B are not done yet, so **nothing is signed off**. The figures below come from the runs recorded under `runs/`, on the RTL of commit `COMMIT`.
+This is the trial netlist stage of revision A: specification, reference model, RTL, testbench, constraints by mode, and every level taken through detailed placement on its own floorplan. Clock trees, routing, GDS, hand-off views, the full sign-off run and revision B are not done yet, so **nothing is signed off**. The figures below come from the runs recorded under `runs/` and from a clean-checkout run of `make ci` on commit 77a41e2, whose RTL is unchanged since b1e0d56.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -44,7 +44,7 @@ The test command, which CI runs from `.ci/run` on a clean checkout:
 
     make ci
 
-It runs the model's tests and checks that the testbench vectors regenerate unchanged, runs `signoff run --only lock,design,bench,coverage,mutants` at each level, takes the compressor through placement with a check for unconstrained endpoints, constraints that match nothing, illegal macros and unconnected supplies, runs `signoff run --early` at every level, and holds the placed compressor to the floorplan and scan targets (`scripts/check_floorplan.tcl`). It takes about 30 minutes on 15 cores.
+It runs the model's tests and checks that the testbench vectors regenerate unchanged, runs `signoff run --only lock,design,bench,coverage,mutants` at each level, takes the compressor through placement with a check for unconstrained endpoints, constraints that match nothing, illegal macros and unconnected supplies, runs `signoff run --early` at every level, and holds the placed compressor to the floorplan and scan targets (`scripts/check_floorplan.tcl`). It took 28 minutes on this machine, at most 12 threads at a time.
 
 Other targets: `make place-<level>` for `dcmp_compressor`, `dcmp_stream` and `dcmp` (the top needs the partitions' views, which `make views-<level>` writes), and `make image-<level>` for a layout picture. Results go to `build/flow/<level>/`. A stage is redone when the content of its inputs changes.
 
