@@ -66,11 +66,12 @@ foreach line [unmatched_constraints $sdc_log] {
 }
 
 # UNCONSTRAINED ENDPOINTS
-# check_setup prints nothing on a clean design. Every line it prints, from an
-# unconstrained endpoint to a missing clock or input delay, fails the check.
+# check_setup prints nothing on a clean design, and every line it prints
+# fails the check. Inputs without an input delay are judged below.
 estimate_parasitics -placement
 utl::redirectStringBegin
-check_setup -verbose
+check_setup -verbose -no_output_delay -unconstrained_endpoints -multiple_clock -no_clock -loops \
+  -generated_clocks
 set setup_log [string trim [utl::redirectStringEnd]]
 if { $setup_log != "" } {
   set lines [split $setup_log "\n"]
@@ -78,6 +79,19 @@ if { $setup_log != "" } {
     puts "  $line"
   }
   fail "check_setup reports [llength $lines] lines"
+}
+
+# INPUTS WITHOUT INPUT DELAY
+# An asynchronous input (a reset) is bounded by set_max_delay instead, so
+# it passes if a timed path starts from it.
+utl::redirectStringBegin
+check_setup -verbose -no_input_delay
+set input_log [string trim [utl::redirectStringEnd]]
+foreach line [split $input_log "\n"] {
+  if { [regexp {^\s+(\S+)$} $line -> port_name]
+       && [find_timing_paths -from [get_ports $port_name] -path_delay max -group_path_count 1] == {} } {
+    fail "input $port_name has no input delay and no bound"
+  }
 }
 
 # MACROS
