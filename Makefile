@@ -46,15 +46,29 @@ $(foreach level,$(LEVELS),$(eval floorplan_inputs_$(level) := \
 place_inputs := flow/scripts/scan_stitch.tcl flow/scripts/scan_check.tcl flow/scripts/place_report.tcl \
   flow/scripts/report_area.tcl
 
+cts_inputs := flow/backend.mk flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/stage_report.tcl
+grt_inputs := flow/scripts/grt_post.tcl
+final_inputs := flow/scripts/final_pre.tcl
+
+# Stages from the tree on, for one level, after its placement hash.
+define backend_hashes
+cts_hash_$(1) := $$(call digest,$(cts_inputs),$$(place_hash_$(1)))
+grt_hash_$(1) := $$(call digest,$(grt_inputs),$$(cts_hash_$(1)))
+route_hash_$(1) := $$(call digest,,$$(grt_hash_$(1)))
+final_hash_$(1) := $$(call digest,$(final_inputs),$$(route_hash_$(1)))
+endef
+
 $(foreach level,$(PARTITIONS), \
   $(eval synth_hash_$(level) := $(call digest,$(synth_inputs_$(level)),$(rtl_$(level)) $(SYNTH_DONT_USE) $(settings))) \
   $(eval floorplan_hash_$(level) := $(call digest,$(floorplan_inputs_$(level)),$(synth_hash_$(level)) $(DONT_USE))) \
   $(eval place_hash_$(level) := $(call digest,$(place_inputs),$(floorplan_hash_$(level)))) \
-  $(eval views_hash_$(level) := $(call digest,flow/scripts/write_views.tcl,$(place_hash_$(level)))))
+  $(eval $(call backend_hashes,$(level))) \
+  $(eval views_hash_$(level) := $(call digest,flow/scripts/write_views.tcl,$(final_hash_$(level)))))
 synth_hash_dcmp := $(call digest,$(synth_inputs_dcmp),$(rtl_dcmp) $(SYNTH_DONT_USE) $(settings) \
   $(foreach level,$(PARTITIONS),$(views_hash_$(level))))
 floorplan_hash_dcmp := $(call digest,$(floorplan_inputs_dcmp),$(synth_hash_dcmp) $(DONT_USE))
 place_hash_dcmp := $(call digest,$(place_inputs),$(floorplan_hash_dcmp))
+$(eval $(call backend_hashes,dcmp))
 
 # STAGES
 # $(1) level, $(2) stage, $(3) hash, $(4) result that must exist, $(5) command
@@ -74,7 +88,8 @@ views_run = $(call orfs,$(1),$(DONT_USE)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/
   RUN_LOG_NAME_STEM=views_$(2) CORNERS=$(2)
 
 .PHONY: synth place $(addprefix synth-,$(LEVELS)) $(addprefix floorplan-,$(LEVELS)) \
-  $(addprefix place-,$(LEVELS)) $(addprefix views-,$(PARTITIONS)) \
+  $(addprefix place-,$(LEVELS)) $(addprefix cts-,$(LEVELS)) $(addprefix grt-,$(LEVELS)) \
+  $(addprefix route-,$(LEVELS)) $(addprefix final-,$(LEVELS)) $(addprefix views-,$(PARTITIONS)) \
   $(addprefix image-,$(LEVELS)) $(addprefix clean-,$(LEVELS))
 
 synth: $(addprefix synth-,$(LEVELS))
@@ -89,10 +104,28 @@ $(addprefix floorplan-,$(LEVELS)): floorplan-%: synth-%
 $(addprefix place-,$(LEVELS)): place-%: floorplan-%
 	$(call stage,$*,place,$(place_hash_$*),3_place.odb,$(call orfs,$*,$(DONT_USE)) do-place)
 
+$(addprefix cts-,$(LEVELS)): cts-%: place-%
+	$(call stage,$*,cts,$(cts_hash_$*),4_cts.odb,$(call orfs,$*,$(DONT_USE)) do-cts)
+
+$(addprefix grt-,$(LEVELS)): grt-%: cts-%
+	$(call stage,$*,grt,$(grt_hash_$*),5_1_grt.odb,$(call orfs,$*,$(DONT_USE)) do-grt)
+
+$(addprefix route-,$(LEVELS)): route-%: grt-%
+	$(call stage,$*,route,$(route_hash_$*),5_route.odb,$(call orfs,$*,$(DONT_USE)) \
+	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+$(addprefix final-,$(LEVELS)): final-%: route-%
+	$(call stage,$*,final,$(final_hash_$*),6_final.gds,$(call orfs,$*,$(DONT_USE)) do-finish do-gds)
+
 # PARTITION VIEWS
-# Each corner's Liberty view is written in a session of its own.
-$(addprefix views-,$(PARTITIONS)): views-%: place-%
-	$(call stage,$*,views,$(views_hash_$*),$*_fast.lib,$(call views_run,$*,slow) && $(call views_run,$*,fast))
+# Each corner's Liberty view is written in a session of its own, from the
+# routed partition.
+$(addprefix views-,$(PARTITIONS)): views-%: final-%
+	$(call stage,$*,views,$(views_hash_$*),$*_typical.lib,$(call views_run,$*,slow) && \
+	  $(call views_run,$*,fast) && $(call views_run,$*,typical))
+
+print-%:
+	@echo '$($*)'
 
 synth-dcmp: views-dcmp_compressor views-dcmp_stream
 
@@ -117,3 +150,59 @@ $(addprefix ci-check-,$(LEVELS)): ci-check-%: place-%
 $(addprefix clean-,$(LEVELS)): clean-%:
 	rm -rf $(FLOW_WORK)/$*
 include ci.mk
+
+# SIGN-OFF
+# make signoff builds every level to GDS, writes the partitions' views, runs
+# the sign-off command on each level in full (partitions first, since the
+# top's run asks that its blocks have passed) and then the project's own
+# checks. SIGNOFF_RECORD=--record writes the figures to runs/signoff.csv.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_RECORD ?=
+SIGNOFF_OUT := $(CURDIR)/build/signoff
+PROJECT_CHECKS :=
+-include checks/layout.mk
+-include checks/flat.mk
+-include checks/sim.mk
+
+.PHONY: signoff gds $(addprefix signoff-,$(LEVELS)) project-checks
+
+gds: $(addprefix final-,$(LEVELS))
+
+$(addprefix signoff-,$(PARTITIONS)): signoff-%: final-% views-%
+	@mkdir -p $(SIGNOFF_OUT)
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/$* \
+	  2>&1 | tee $(SIGNOFF_OUT)/$*.log
+
+signoff-dcmp: final-dcmp
+	@mkdir -p $(SIGNOFF_OUT)
+	signoff run signoff/dcmp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/dcmp \
+	  2>&1 | tee $(SIGNOFF_OUT)/dcmp.log
+
+project-checks: $(PROJECT_CHECKS)
+
+# Every run and check goes ahead after a failure, so that one pass gives the
+# whole state, and the target fails at the end if any of them failed.
+signoff:
+	@status=0; \
+	$(MAKE) -k signoff-dcmp_compressor signoff-dcmp_stream || status=1; \
+	$(MAKE) -k signoff-dcmp project-checks || status=1; \
+	grep -h '^SIGNOFF' $(addprefix $(SIGNOFF_OUT)/,$(addsuffix .log,$(LEVELS))); \
+	exit $$status
+
+# HAND-OFF
+# Each level's deliverables in one folder: GDS, netlist, parasitics, the
+# constraints of each mode and the scan chain list, and for a partition its
+# abstract and timing views.
+HANDOFF_OUT := $(CURDIR)/build/handoff
+
+.PHONY: handoff $(addprefix handoff-,$(LEVELS))
+
+handoff: $(addprefix handoff-,$(LEVELS))
+
+$(addprefix handoff-,$(PARTITIONS)): handoff-%: final-% views-%
+$(addprefix handoff-,$(LEVELS)): handoff-%: final-%
+	rm -rf $(HANDOFF_OUT)/$* && mkdir -p $(HANDOFF_OUT)/$*
+	cd $(call results,$*) && cp 6_final.gds 6_final.v 6_final.spef scan_chains.txt $(HANDOFF_OUT)/$*/
+	cp $(DCMP_SDC_DIR)/$*_func.sdc $(DCMP_SDC_DIR)/$*_shift.sdc $(HANDOFF_OUT)/$*/
+	if [ $* != dcmp ]; then cd $(call results,$*) && cp $*.lef $*_slow.lib $*_fast.lib $*_typical.lib \
+	  $(HANDOFF_OUT)/$*/; fi

@@ -50,3 +50,7 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(DCMP_SCRIPTS)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(DCMP_SCRIPTS)/place_report.tcl
+
+# The settings from the clock tree on live in their own file, so that a
+# change there reruns the flow from the tree and not from synthesis.
+include $(DCMP_ROOT)/flow/backend.mk

@@ -21,6 +21,8 @@ DCMP_STREAM_VIEWS = $(DCMP_ROOT)/build/flow/dcmp_stream/results/asap7/dcmp_strea
 export ADDITIONAL_LEFS += $(DCMP_COMPRESSOR_VIEWS)/dcmp_compressor.lef $(DCMP_STREAM_VIEWS)/dcmp_stream.lef
 export DCMP_SLOW_VIEWS = $(DCMP_COMPRESSOR_VIEWS)/dcmp_compressor_slow.lib $(DCMP_STREAM_VIEWS)/dcmp_stream_slow.lib
 export DCMP_FAST_VIEWS = $(DCMP_COMPRESSOR_VIEWS)/dcmp_compressor_fast.lib $(DCMP_STREAM_VIEWS)/dcmp_stream_fast.lib
+export DCMP_TYPICAL_VIEWS = $(DCMP_COMPRESSOR_VIEWS)/dcmp_compressor_typical.lib $(DCMP_STREAM_VIEWS)/dcmp_stream_typical.lib
+export ADDITIONAL_GDS = $(DCMP_COMPRESSOR_VIEWS)/6_final.gds $(DCMP_STREAM_VIEWS)/6_final.gds
 endif
 
 # FLOORPLAN

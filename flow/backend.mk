@@ -1,0 +1,20 @@
+# Flow settings from the clock tree to the final stage, for every level.
+
+# The typical corner serves only the partitions' typical timing views.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(DCMP_SRAM_LIB) $(DCMP_TYPICAL_VIEWS)
+
+# CLOCK TREE
+# Timing repair waits until the tree is built and the SDC has been read again
+# (cts_post.tcl), since the port budgets follow the tree's mean arrival.
+# SDC_FILE is unset by then, so the path travels as DCMP_FLOW_SDC.
+export DCMP_FLOW_SDC = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(DCMP_SCRIPTS)/cts_pre.tcl
+export POST_CTS_TCL = $(DCMP_SCRIPTS)/cts_post.tcl
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+# Hold inside a block reads a few ps worse in flat timing than alone.
+export HOLD_SLACK_MARGIN = 15
+
+# ROUTING
+export POST_GLOBAL_ROUTE_TCL = $(DCMP_SCRIPTS)/grt_post.tcl
+export PRE_FINAL_REPORT_TCL = $(DCMP_SCRIPTS)/final_pre.tcl
