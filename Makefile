@@ -90,7 +90,7 @@ views_run = $(call orfs,$(1),$(DONT_USE)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/
 .PHONY: synth place $(addprefix synth-,$(LEVELS)) $(addprefix floorplan-,$(LEVELS)) \
   $(addprefix place-,$(LEVELS)) $(addprefix cts-,$(LEVELS)) $(addprefix grt-,$(LEVELS)) \
   $(addprefix route-,$(LEVELS)) $(addprefix final-,$(LEVELS)) $(addprefix views-,$(PARTITIONS)) \
-  $(addprefix image-,$(LEVELS)) $(addprefix clean-,$(LEVELS))
+  $(addprefix image-,$(LEVELS)) $(addprefix image-final-,$(LEVELS)) $(addprefix clean-,$(LEVELS))
 
 synth: $(addprefix synth-,$(LEVELS))
 place: $(addprefix place-,$(LEVELS))
@@ -132,7 +132,11 @@ synth-dcmp: views-dcmp_compressor views-dcmp_stream
 # LAYOUT PICTURES
 $(addprefix image-,$(LEVELS)): image-%: place-%
 	$(call orfs,$*,$(DONT_USE)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/save_image.tcl \
-	  RUN_LOG_NAME_STEM=image DCMP_IMAGE=$(FLOW_WORK)/$*/$*_place.png
+	  RUN_LOG_NAME_STEM=image DCMP_IMAGE_STAGE=3_place DCMP_IMAGE=$(FLOW_WORK)/$*/$*_place.png
+
+$(addprefix image-final-,$(LEVELS)): image-final-%: final-%
+	$(call orfs,$*,$(DONT_USE)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/save_image.tcl \
+	  RUN_LOG_NAME_STEM=image_final DCMP_IMAGE_STAGE=6_final DCMP_IMAGE=$(FLOW_WORK)/$*/$*_final.png
 
 # PLACEMENT CHECKS
 # ci-flow runs the compressor through detailed placement and fails on an

@@ -396,6 +396,8 @@ Scan capture is not a signed-off mode. Every clock gate is an ``ICGx*`` cell beh
 
 Every gate enable is ORed with its level's registered reset, so that a synchronous reset always reaches the registers behind the gate.
 
+Each level builds its own ``clk`` tree of LVT buffers (BUFx4, BUFx8 and BUFx12f). The SRAM clock pins are taken off the clock net before the tree is built and joined afterwards to the nearest leaf of the register tree, because the tree builder otherwise balances the macros on a tree of their own and clocks them early against the logic that reads them. The tree is estimated on M5 resistance, the layer it is routed on, rather than the platform's average. Timing repair waits until the tree is built, since the port budgets follow the tree's mean arrival at the registers, and hold is repaired to 15 ps at both corners to leave room for flat timing, which reads hold inside a block a few ps worse than the block alone. At the top, each partition's clock pin is a macro sink whose insertion delay comes from its timing view.
+
 Each reset is asserted asynchronously and released through ``dcmp_reset_sync``, whose flops have asynchronous set and reset, are kept off the scan chains and are bypassed by ``test_mode``. Below the synchronizer the reset is a registered signal, and it is registered again inside each partition. Every scanned flop uses a synchronous reset, because the ASAP7 scan flops have no asynchronous reset. What a reset of one clock alone does, and each reset's minimum length, are given in the interface specification (Resets).
 
 Control bits cross through the two-flop synchronizer ``dcmp_sync``. Counter snapshots are held stable under a four-phase request and acknowledge pair, and sticky events are held until acknowledged. Every handshake can be repeated without effect, so either side can be reset alone at any point.

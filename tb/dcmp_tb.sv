@@ -1562,6 +1562,10 @@ module dcmp_tb;
   initial begin
     real limit_us;
 
+    // The design's own assertions are off until the power-up reset has
+    // acted, since registers start from any state.
+    $assertoff;
+
     // bench state
     failed = 1'b0;
     rst_n = 1'b0;
@@ -1667,6 +1671,7 @@ module dcmp_tb;
     presetn = 1'b1;
     #(1.1);
     rst_n = 1'b1;
+    $asserton;
     wait_marker(200);
     wait_clk(20);
 

@@ -17,7 +17,8 @@ export SYNTH_CANONICALIZE_TCL = $(DCMP_ROOT)/flow/dcmp/synth.tcl
 ifneq ($(DCMP_EARLY),1)
 DCMP_COMPRESSOR_VARIANT ?= base
 DCMP_COMPRESSOR_VIEWS = $(DCMP_ROOT)/build/flow/dcmp_compressor/results/asap7/dcmp_compressor/$(DCMP_COMPRESSOR_VARIANT)
-DCMP_STREAM_VIEWS = $(DCMP_ROOT)/build/flow/dcmp_stream/results/asap7/dcmp_stream/base
+DCMP_STREAM_VARIANT ?= base
+DCMP_STREAM_VIEWS = $(DCMP_ROOT)/build/flow/dcmp_stream/results/asap7/dcmp_stream/$(DCMP_STREAM_VARIANT)
 export ADDITIONAL_LEFS += $(DCMP_COMPRESSOR_VIEWS)/dcmp_compressor.lef $(DCMP_STREAM_VIEWS)/dcmp_stream.lef
 export DCMP_SLOW_VIEWS = $(DCMP_COMPRESSOR_VIEWS)/dcmp_compressor_slow.lib $(DCMP_STREAM_VIEWS)/dcmp_stream_slow.lib
 export DCMP_FAST_VIEWS = $(DCMP_COMPRESSOR_VIEWS)/dcmp_compressor_fast.lib $(DCMP_STREAM_VIEWS)/dcmp_stream_fast.lib

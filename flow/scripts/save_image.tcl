@@ -1,5 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
+set stage $::env(DCMP_IMAGE_STAGE)
+load_design $stage.odb $stage.sdc
 
 # Cells, macros, blockages and pins, without the supply grid. Cells of the
 # eight largest units (first level of hierarchy) are coloured.
