@@ -82,3 +82,8 @@ set_max_delay -ignore_clock_latency 1000 -from [get_clocks pclk] -to [get_clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # Hold is left to the synchronizers in this direction as well.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+
+# Scan enable and test mode also reach the pclk flops, where the crossing
+# bound would count the clk tree latency that their input delay carries.
+# Both are static while pclk runs, so the flow leaves those paths untimed.
+set_false_path -from [get_ports {scan_en test_mode}] -to [get_clocks pclk]

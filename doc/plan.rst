@@ -299,16 +299,16 @@ The compressor is about 125 x 100 um in revision A. The block-buffer pair sits a
      - 0
      - MY
    * - ``u_bb1``
-     - 31.72
+     - 33.46
      - R0
    * - ``u_oq0``
-     - 76.56
+     - 74.776
      - MY
    * - ``u_oq1``
-     - 108.28
+     - 108.236
      - R0
 
-Every macro spans y 16 to 100. The center column between the pairs is 28 um wide for the height of the macros, and the rows below them run the full width.
+As placed, every macro spans y 14.544 to 98.544, with its top edge 6 nm under the north edge on the placement grid. Each pair's channel is 16.74 um wide, the center column between the pairs 24.6 um, and the rows below the macros run the full width.
 
 Stream partition outline
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -21,6 +21,12 @@ sdc = ["constraints/dcmp_stream_shift.sdc"]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]
 
+# PORTS
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "every level has the test_mode port of the interface specification, and the stream partition has no reset synchronizer for it to bypass"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

@@ -83,6 +83,135 @@ foreach entry $::dcmp_sram_clocks {
     [$best getName] [ord::dbu_to_microns $best_distance]]
 }
 
+# PARTITION CLOCK PINS
+# At the top, each partition's registers sit behind its own tree, whose
+# insertion delay its timing view gives as clock tree path arcs. The tree
+# builder balances the partitions' clock pins only coarsely, so each pin is
+# brought to the top's mean register arrival here: the top's register tree
+# is delayed at its root until no partition is later than it, and delay
+# buffers go in front of every partition that is still early.
+proc dcmp_view_insertion { master corner } {
+  set views [expr { $corner == "slow" ? $::env(DCMP_SLOW_VIEWS) : $::env(DCMP_FAST_VIEWS) }]
+  foreach file $views {
+    if { ![string match "*/${master}_$corner.lib" $file] } {
+      continue
+    }
+    set stream [open $file]
+    set text [read $stream]
+    close $stream
+    set pattern {_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)}
+    if { ![regexp "min$pattern" $text -> early] || ![regexp "max$pattern" $text -> late] } {
+      utl::error FLW 967 "cts_post: no clock tree path arcs in $file"
+    }
+    return [expr { ($early + $late) / 2.0 }]
+  }
+  utl::error FLW 968 "cts_post: no $corner view of $master"
+}
+
+proc dcmp_top_arrival { corner } {
+  set values {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    lappend values [sta::time_sta_ui [dict get $corners $corner]]
+  }
+  return [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]
+}
+
+proc dcmp_block_arrival { inst corner } {
+  sta::worst_slack_cmd max
+  set pin [get_pins [$inst getName]/clk]
+  set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  set pin_arrival [sta::time_sta_ui [dict get $arrival clk $corner]]
+  return [expr { $pin_arrival + [dcmp_view_insertion [[$inst getMaster] getName] $corner] }]
+}
+
+# Whether a clock buffer's fan-out reaches a partition's clock pin.
+proc dcmp_feeds_block { inst } {
+  set pending [list $inst]
+  while { [llength $pending] > 0 } {
+    set inst [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if { [$inst isBlock] } {
+      return 1
+    }
+    if { ![regexp {^(BUF|CLKBUF|INV)} [[$inst getMaster] getName]] } {
+      continue
+    }
+    foreach out [$inst getITerms] {
+      if { [$out isOutputSignal] && [$out getNet] != "NULL" } {
+        foreach load [[$out getNet] getITerms] {
+          if { [$load isInputSignal] } {
+            lappend pending [$load getInst]
+          }
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# insert_buffer appends a number to the names that it is given, so the
+# buffer's own name is returned.
+proc dcmp_delay_pins { name net pins location } {
+  set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net $net -load_pins $pins -location $location \
+    -buffer_name $name -net_name ${name}_net]
+  estimate_parasitics -placement
+  return [get_full_name $buffer]
+}
+
+set blocks {}
+foreach inst [$block getInsts] {
+  if { [$inst isBlock] && ![string match fakeram_* [[$inst getMaster] getName]] } {
+    lappend blocks $inst
+  }
+}
+if { [llength $blocks] > 0 } {
+  source /opt/signoff/sdc.tcl
+  set_propagated_clock [all_clocks]
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  set tolerance 8.0
+  set clock_net [get_nets [[[$block findBTerm clk] getNet] getName]]
+  set root_loads {}
+  set root_xy {}
+  foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isInputSignal] && ![dcmp_feeds_block $inst] } {
+      lappend root_loads [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      set root_xy [lmap value [$inst getLocation] { ord::dbu_to_microns $value }]
+    }
+  }
+  for {set step 0} {$step < 20} {incr step} {
+    set latest [tcl::mathfunc::max {*}[lmap inst $blocks { dcmp_block_arrival $inst slow }]]
+    if { $latest <= [dcmp_top_arrival slow] + $tolerance } {
+      break
+    }
+    if { $root_loads == {} } {
+      utl::error FLW 970 "cts_post: the clock port drives no branch of the register tree alone"
+    }
+    set buffer [dcmp_delay_pins clock_root_delay_$step $clock_net $root_loads $root_xy]
+    set root_loads [get_pins $buffer/A]
+  }
+  foreach inst $blocks {
+    set name [$inst getName]
+    for {set step 0} {$step < 20} {incr step} {
+      if { [dcmp_block_arrival $inst slow] >= [dcmp_top_arrival slow] - $tolerance } {
+        break
+      }
+      set pin [get_pins $name/clk]
+      set box [[$inst findITerm clk] getBBox]
+      dcmp_delay_pins ${name}_clock_delay_$step [get_nets -of_objects $pin] $pin \
+        [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+    }
+  }
+  foreach corner {slow fast} {
+    set top [dcmp_top_arrival $corner]
+    foreach inst $blocks {
+      utl::info FLW 969 [format "cts_post: %s corner %s: registers at %.1f ps, the top's at %.1f ps" \
+        [$inst getName] $corner [dcmp_block_arrival $inst $corner] $top]
+    }
+  }
+}
+
 # TIMING REPAIR
 # The SDC sets propagated clocks once ::clock_tree_built is set. SDC_FILE is
 # unset at this stage, so the path comes under a name of the project's own.
