@@ -47,7 +47,7 @@ place_inputs := flow/scripts/scan_stitch.tcl flow/scripts/scan_check.tcl flow/sc
   flow/scripts/report_area.tcl
 
 cts_inputs := flow/backend.mk flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/stage_report.tcl
-grt_inputs := flow/scripts/grt_post.tcl
+grt_inputs := flow/scripts/grt_pre.tcl flow/scripts/grt_post.tcl
 final_inputs := flow/scripts/final_pre.tcl
 
 # Stages from the tree on, for one level, after its placement hash.
@@ -63,7 +63,7 @@ $(foreach level,$(PARTITIONS), \
   $(eval floorplan_hash_$(level) := $(call digest,$(floorplan_inputs_$(level)),$(synth_hash_$(level)) $(DONT_USE))) \
   $(eval place_hash_$(level) := $(call digest,$(place_inputs),$(floorplan_hash_$(level)))) \
   $(eval $(call backend_hashes,$(level))) \
-  $(eval views_hash_$(level) := $(call digest,flow/scripts/write_views.tcl,$(final_hash_$(level)))))
+  $(eval views_hash_$(level) := $(call digest,flow/scripts/write_views.tcl flow/scripts/abstract_pins.py,$(final_hash_$(level)))))
 synth_hash_dcmp := $(call digest,$(synth_inputs_dcmp),$(rtl_dcmp) $(SYNTH_DONT_USE) $(settings) \
   $(foreach level,$(PARTITIONS),$(views_hash_$(level))))
 floorplan_hash_dcmp := $(call digest,$(floorplan_inputs_dcmp),$(synth_hash_dcmp) $(DONT_USE))

@@ -137,7 +137,7 @@ All ports of ``dcmp`` are listed below. Widths are in bits. Byte k of a 128-bit 
      - shift
      - scan chain outputs
 
-In functional mode ``test_mode`` and ``scan_en`` are 0. The scan chains are listed in the hand-off chain list of each level, and the scan ports are shared out as follows.
+In functional mode ``test_mode`` and ``scan_en`` are 0, and ``scan_out`` has no defined value. The scan chains are listed in the hand-off chain list of each level, and the scan ports are shared out as follows.
 
 .. list-table::
    :header-rows: 1
@@ -226,7 +226,7 @@ Header
 Beats, TKEEP and TLAST
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A beat is taken in every cycle in which ``m_axis_tvalid`` and ``m_axis_tready`` are both high. Once ``m_axis_tvalid`` is high, the beat's data, keep and last values do not change until it is taken, except through a reset of ``clk``.
+A beat is taken in every cycle in which ``m_axis_tvalid`` and ``m_axis_tready`` are both high. Once ``m_axis_tvalid`` is high, the beat's data, keep and last values do not change until it is taken, except through a reset of ``clk``. While ``m_axis_tvalid`` is low, data, keep and last have no defined value and may be unknown in simulation after a reset.
 
 * A beat with ``m_axis_tlast`` low is full: ``m_axis_tkeep`` is 0xFFFF.
 * A beat with ``m_axis_tlast`` high carries bytes 0 to n-1, where ``m_axis_tkeep`` has its low n bits set (n from 0 to 16). Bytes outside ``m_axis_tkeep`` are 0.
@@ -488,7 +488,7 @@ Every output is driven by a flop and every input feeds a flop, with at most a bu
 
 A lane owns two block buffers and two output queues and uses each pair in strict alternation, starting with buffer 0 and queue 0 after reset. The dealer holds two credits for each lane after reset. Each block arrives as exactly 256 beats, with ``deal_last`` on the last, possibly with gaps between beats. ``deal_credit`` pulses once for each freed block buffer, in allocation order.
 
-``done_valid`` pulses once for each block, in the order of arrival at the lane, after the block's last tuple has been searched and its last code word written. A lane holds at most two finished blocks that have not been read out.
+``done_valid`` pulses once for each block, in the order of arrival at the lane, after the block's last tuple has been searched and its last code word written. ``done_bytes`` and ``done_raw`` are read only with ``done_valid`` and have no defined value otherwise. A lane holds at most two finished blocks that have not been read out.
 
 The collector reads a finished block as ``ceil(done_bytes / 16)`` payload words (256 for a raw block), one ``collect_credit`` pulse a word. For a credit high at the compressor's port in cycle n, ``collect_valid`` is high with the word in cycle n + 5, whether the word comes from an output queue or from a block buffer. The lane tells blocks apart by count: the credits that follow the last word of a block belong to the next finished block. A compressed block's block buffer is freed when the block is reported done, and its output queue when its last word is read. A raw block's output queue is freed when it is reported done, and its block buffer when its last word is read. Words past ``done_bytes`` in the last word of a compressed block are 0. The collector sends credits only for blocks that have been reported done.
 

@@ -18,3 +18,10 @@ export HOLD_SLACK_MARGIN = 15
 # ROUTING
 export POST_GLOBAL_ROUTE_TCL = $(DCMP_SCRIPTS)/grt_post.tcl
 export PRE_FINAL_REPORT_TCL = $(DCMP_SCRIPTS)/final_pre.tcl
+
+# PARTITION PIN EDGES
+# The layers above the pins stay free of the partition's routing along its
+# pin edges, and the abstract opens them to the top (abstract_pins.py).
+ifneq ($(DESIGN_NAME),dcmp)
+export PRE_GLOBAL_ROUTE_TCL = $(DCMP_SCRIPTS)/grt_pre.tcl
+endif

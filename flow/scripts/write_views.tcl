@@ -19,4 +19,10 @@ if { [llength $corner] != 1 } {
 set view_file $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
 write_timing_model -scene $corner -library_name $::env(DESIGN_NAME)_$corner $view_file
 
-write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+# ABSTRACT
+# The blanket obstruction of -bloat_occupied_layers covers the pins too, so
+# the strips along the pin edges are replaced by the partition's own shapes.
+set abstract $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+write_abstract_lef -bloat_occupied_layers $abstract.blanket
+exec python3 $::env(DCMP_SCRIPTS)/abstract_pins.py --lef $abstract.blanket --def $::env(RESULTS_DIR)/6_final.def \
+  --out $abstract >@ stdout

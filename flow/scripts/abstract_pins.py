@@ -1,0 +1,152 @@
+"""Opens the pin edges of a partition's abstract to the top's router.
+
+write_abstract_lef -bloat_occupied_layers covers every routed layer with one
+obstruction over the whole block, pins included, and the top's detailed
+router then finds no access point for any pin (DRT-0073). In a strip along
+each edge that carries pins, this replaces the blanket on the layers around
+the pins by the block's own wires, vias and supply shapes there, taken from
+the routed DEF, so that the top reaches each pin from above without crossing
+the block's metal.
+"""
+import argparse
+import re
+
+STRIP = 0.15  # um inside each pin edge
+LAYERS = ("M3", "M4", "M5", "M6")
+WIDTHS = {"M3": 0.036, "M4": 0.048, "M5": 0.064, "M6": 0.064}  # twice the default width, for nets with wider rules
+VIA_SHAPES = {
+    "VIA23": {"M3": (-0.009, -0.014, 0.009, 0.014)},
+    "VIA34": {"M3": (-0.009, -0.017, 0.009, 0.017), "M4": (-0.02, -0.012, 0.02, 0.012)},
+    "VIA45": {"M4": (-0.02, -0.012, 0.02, 0.012), "M5": (-0.012, -0.02, 0.012, 0.02)},
+    "VIA56": {"M5": (-0.012, -0.02, 0.012, 0.02)},
+}
+GENERATED_VIA = 0.1  # um half-size taken for any other via, on both of its layers
+WINDOW = 0.1  # um around a pin in which its own wires stay open
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--lef", required=True)
+parser.add_argument("--def", dest="def_file", required=True)
+parser.add_argument("--out", required=True)
+arguments = parser.parse_args()
+
+lef = open(arguments.lef).read()
+width, height = (float(value) for value in re.search(r"SIZE (\S+) BY (\S+) ;", lef).groups())
+
+
+def overlaps(first, second):
+    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+
+
+# PIN EDGES
+pins = [pin for pin in re.findall(r"PIN (\S+)\s+DIRECTION \S+ ;\s+USE SIGNAL ;.*?LAYER (\S+) ;\s*RECT\s+(\S+) (\S+) (\S+) (\S+) ;", lef, re.S)]
+strips = {}
+for name, layer, *box in pins:
+    x0, y0, x1, y1 = (float(value) for value in box)
+    if y1 >= height - 1e-6:
+        strips["north"] = (0.0, height - STRIP, width, height + 1.0)
+    if y0 <= 1e-6:
+        strips["south"] = (0.0, -1.0, width, STRIP)
+    if x0 <= 1e-6:
+        strips["west"] = (-1.0, 0.0, STRIP, height)
+    if x1 >= width - 1e-6:
+        strips["east"] = (width - STRIP, 0.0, width + 1.0, height)
+if not strips:
+    raise SystemExit(f"abstract_pins: no pin on an edge of {arguments.lef}")
+
+
+def subtract(box, cut):
+    if not overlaps(box, cut):
+        return [box]
+    x0, y0, x1, y1 = box
+    pieces = []
+    if cut[1] > y0:
+        pieces.append((x0, y0, x1, cut[1]))
+    if cut[3] < y1:
+        pieces.append((x0, cut[3], x1, y1))
+    low, high = max(y0, cut[1]), min(y1, cut[3])
+    if cut[0] > x0:
+        pieces.append((x0, low, cut[0], high))
+    if cut[2] < x1:
+        pieces.append((cut[2], low, x1, high))
+    return [piece for piece in pieces if piece[2] - piece[0] > 1e-6 and piece[3] - piece[1] > 1e-6]
+
+
+# BLOCK SHAPES IN THE STRIPS
+design = open(arguments.def_file).read()
+units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", design).group(1))
+shapes = {layer: [] for layer in LAYERS}
+
+
+# Each pin's own wires are left open in a window around the pin, so that
+# the via that reaches it from above does not land on an obstruction.
+windows = {}
+for name, layer, *box in pins:
+    x0, y0, x1, y1 = (float(value) for value in box)
+    windows[name] = (x0 - WINDOW, y0 - WINDOW, x1 + WINDOW, y1 + WINDOW)
+
+
+def keep(layer, box, net):
+    if layer not in shapes or not any(overlaps(box, strip) for strip in strips.values()):
+        return
+    pieces = [box]
+    if net in windows:
+        pieces = subtract(box, windows[net])
+    shapes[layer].extend(pieces)
+
+
+for section in ("SPECIALNETS", "NETS"):
+    body = design[design.index(f"\n{section}"):design.index(f"END {section}")]
+    for entry in body.split(";"):
+        named = re.match(r"\s*-\s+(\S+)", entry)
+        net = named.group(1).replace("\\", "") if named else ""
+        for match in re.finditer(r"(?:ROUTED|NEW)\s+(M\d+)\s+(\d+)?\s*(?:\+ SHAPE \S+\s+)?((?:\([^)]*\)\s*)+)(\S*)", entry):
+            layer, wire_width, points, via = match.groups()
+            coordinates = []
+            last = (None, None)
+            for x, y in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", points):
+                x = last[0] if x == "*" else int(x)
+                y = last[1] if y == "*" else int(y)
+                coordinates.append((x / units, y / units))
+                last = (x, y)
+            half = (int(wire_width) / units if wire_width and wire_width != "0" else WIDTHS.get(layer, 0.05)) / 2
+            if len(coordinates) >= 2:
+                (x0, y0), (x1, y1) = coordinates[0], coordinates[-1]
+                keep(layer, (min(x0, x1) - half, min(y0, y1) - half, max(x0, x1) + half, max(y0, y1) + half), net)
+            if via:
+                x, y = coordinates[-1]
+                levels = re.match(r"VIA(\d)(\d)", via)
+                known = VIA_SHAPES.get(via, None)
+                if known:
+                    for via_layer, (a, b, c, e) in known.items():
+                        keep(via_layer, (x + a, y + b, x + c, y + e), net)
+                elif levels:
+                    for via_layer in (f"M{levels.group(1)}", f"M{levels.group(2)}"):
+                        keep(via_layer, (x - GENERATED_VIA, y - GENERATED_VIA, x + GENERATED_VIA, y + GENERATED_VIA), net)
+
+# OBSTRUCTIONS
+start = lef.index("  OBS")
+end = lef.index("  END", start)
+lines = []
+layer = None
+for line in lef[start:end].split("\n")[1:]:
+    found = re.match(r"\s*LAYER (\S+) ;", line)
+    if found:
+        layer = found.group(1)
+        lines.append(line)
+        if layer in LAYERS:
+            for x0, y0, x1, y1 in shapes[layer]:
+                lines.append(f"     RECT  {x0:.4f} {y0:.4f} {x1:.4f} {y1:.4f} ;")
+        continue
+    box = re.match(r"\s*RECT\s+(\S+) (\S+) (\S+) (\S+) ;", line)
+    if box and layer in LAYERS:
+        pieces = [tuple(float(value) for value in box.groups())]
+        for strip in strips.values():
+            pieces = [part for piece in pieces for part in subtract(piece, strip)]
+        lines.extend(f"     RECT  {x0:.4f} {y0:.4f} {x1:.4f} {y1:.4f} ;" for x0, y0, x1, y1 in pieces)
+        continue
+    lines.append(line)
+
+with open(arguments.out, "w") as stream:
+    stream.write(lef[:start] + "  OBS\n" + "\n".join(lines).rstrip() + "\n" + lef[end:])
+print(f"abstract_pins: edges {' '.join(sorted(strips))}, " +
+      ", ".join(f"{layer} {len(shapes[layer])} block shapes" for layer in LAYERS))
