@@ -4,3 +4,25 @@
 # analysis on the top's mesh. These are the values of the extraction rules.
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+
+# PORT NET NAMES
+# An output port moved to its buffer leaves its old net under the port's own
+# name, which the netlist would write as that port's bit, on both sides of
+# the buffer. Every port's net takes the port's name, and the old net a name
+# of its own.
+set block [ord::get_db_block]
+set renamed 0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  set name [$port getName]
+  if { $net == "NULL" || [$net getName] == $name } {
+    continue
+  }
+  set other [$block findNet $name]
+  if { $other != "NULL" } {
+    $other rename "[regsub -all {[^A-Za-z0-9_]} $name _]internal"
+  }
+  $net rename $name
+  incr renamed
+}
+utl::info FLW 977 "final_pre: $renamed port nets given their port's name"
