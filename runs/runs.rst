@@ -76,3 +76,53 @@ One row for each run that decided something. WNS and TNS are setup at SS after t
      - not run
      - 21,827 cells of its own
      - placement-top
+   * - first routing (no port buffers)
+     - dcmp_compressor
+     - GDS, full sign-off
+     - +22.8 (sign-off)
+     - 0
+     - +8.1 ps (sign-off)
+     - 0
+     - 0 routing violations, DRC passed
+     - 55.9% of rows
+     - route-a
+   * - first routing
+     - dcmp_stream
+     - GDS
+     - +2.6 (global route)
+     - 0
+     - +15.0 ps (flow)
+     - 0
+     - 0 routing violations
+     - 59.1% of rows
+     - route-a
+   * - first top, tree builder's balancing
+     - dcmp
+     - clock tree (stopped, RSZ-0060)
+     - not reached
+     - not reached
+     - 3,730 endpoints failing
+     - not run
+     - not run
+     - 21,471 cells of its own
+     - route-a
+   * - top with partition balancing
+     - dcmp
+     - global route (stopped, DRT-0073)
+     - +0.7 (after the tree)
+     - 0
+     - +15.0 ps (flow)
+     - not reached
+     - not run
+     - 3,477 hold buffers added
+     - route-a
+   * - revision A netlist in revision B outline
+     - dcmp_compressor
+     - detailed placement
+     - +78.7
+     - 0
+     - -3.5 ps before the tree
+     - not run
+     - not run
+     - 55.5% of rows
+     - revb-trial

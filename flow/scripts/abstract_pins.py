@@ -1,31 +1,15 @@
-"""Opens the pin edges of a partition's abstract to the top's router.
-
-write_abstract_lef -bloat_occupied_layers covers every routed layer with one
-obstruction over the whole block, pins included, and the top's detailed
-router then finds no access point for any pin (DRT-0073). In a strip along
-each edge that carries pins, this replaces the blanket on the layers around
-the pins by the block's own wires, vias and supply shapes there, taken from
-the routed DEF, so that the top reaches each pin from above without crossing
-the block's metal.
-"""
 import argparse
 import re
 
 STRIP = 0.15  # um inside each pin edge
 LAYERS = ("M3", "M4", "M5", "M6")
 WIDTHS = {"M3": 0.036, "M4": 0.048, "M5": 0.064, "M6": 0.064}  # twice the default width, for nets with wider rules
-VIA_SHAPES = {
-    "VIA23": {"M3": (-0.009, -0.014, 0.009, 0.014)},
-    "VIA34": {"M3": (-0.009, -0.017, 0.009, 0.017), "M4": (-0.02, -0.012, 0.02, 0.012)},
-    "VIA45": {"M4": (-0.02, -0.012, 0.02, 0.012), "M5": (-0.012, -0.02, 0.012, 0.02)},
-    "VIA56": {"M5": (-0.012, -0.02, 0.012, 0.02)},
-}
-GENERATED_VIA = 0.1  # um half-size taken for any other via, on both of its layers
 WINDOW = 0.1  # um around a pin in which its own wires stay open
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--lef", required=True)
 parser.add_argument("--def", dest="def_file", required=True)
+parser.add_argument("--tech-lef", required=True)
 parser.add_argument("--out", required=True)
 arguments = parser.parse_args()
 
@@ -38,6 +22,11 @@ def overlaps(first, second):
 
 
 # PIN EDGES
+# write_abstract_lef -bloat_occupied_layers covers every routed layer with one
+# obstruction over the whole block, pins included, and the top's router then
+# finds no access point for any pin (DRT-0073). In a strip along each edge
+# that carries pins, the blanket on the layers around the pins is replaced by
+# the block's own wires, vias and supply shapes there, from the routed DEF.
 pins = [pin for pin in re.findall(r"PIN (\S+)\s+DIRECTION \S+ ;\s+USE SIGNAL ;.*?LAYER (\S+) ;\s*RECT\s+(\S+) (\S+) (\S+) (\S+) ;", lef, re.S)]
 strips = {}
 for name, layer, *box in pins:
@@ -76,6 +65,28 @@ design = open(arguments.def_file).read()
 units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", design).group(1))
 shapes = {layer: [] for layer in LAYERS}
 
+# VIA SHAPES
+# Fixed vias from the technology LEF, generated ones from the DEF, each as
+# its metal rectangles in um around the via's origin.
+vias = {}
+defined = set()
+for name, body in re.findall(r"\nVIA (\S+).*?\n(.*?)\nEND \1", open(arguments.tech_lef).read(), re.S):
+    defined.add(name)
+    layer = None
+    for line in body.split("\n"):
+        found = re.match(r"\s*LAYER (\S+) ;", line)
+        if found:
+            layer = found.group(1)
+        box = re.match(r"\s*RECT\s+(\S+) (\S+) (\S+) (\S+) ;", line)
+        if box and layer in LAYERS:
+            vias.setdefault(name, []).append((layer, tuple(float(value) for value in box.groups())))
+via_section = design[design.index("\nVIAS"):design.index("END VIAS")]
+for name, body in re.findall(r"-\s+(\S+)(.*?);", via_section, re.S):
+    defined.add(name)
+    for layer, *box in re.findall(r"RECT (\S+) \(\s*(\S+) (\S+)\s*\) \(\s*(\S+) (\S+)\s*\)", body):
+        if layer in LAYERS:
+            vias.setdefault(name, []).append((layer, tuple(int(value) / units for value in box)))
+
 
 # Each pin's own wires are left open in a window around the pin, so that
 # the via that reaches it from above does not land on an obstruction.
@@ -99,8 +110,8 @@ for section in ("SPECIALNETS", "NETS"):
     for entry in body.split(";"):
         named = re.match(r"\s*-\s+(\S+)", entry)
         net = named.group(1).replace("\\", "") if named else ""
-        for match in re.finditer(r"(?:ROUTED|NEW)\s+(M\d+)\s+(\d+)?\s*(?:\+ SHAPE \S+\s+)?((?:\([^)]*\)\s*)+)(\S*)", entry):
-            layer, wire_width, points, via = match.groups()
+        for match in re.finditer(r"(?:ROUTED|NEW)\s+(M\d+)\s+(\d+)?\s*(?:\+ SHAPE \S+\s+)?((?:\([^)]*\)\s*)+)(?:RECT\s*\(\s*(\S+) (\S+) (\S+) (\S+)\s*\)|((?!NEW\b|RECT\b)[A-Za-z]\w*))?", entry):
+            layer, wire_width, points, *patch, via = match.groups()
             coordinates = []
             last = (None, None)
             for x, y in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", points):
@@ -109,19 +120,19 @@ for section in ("SPECIALNETS", "NETS"):
                 coordinates.append((x / units, y / units))
                 last = (x, y)
             half = (int(wire_width) / units if wire_width and wire_width != "0" else WIDTHS.get(layer, 0.05)) / 2
+            if patch[0] is not None:
+                x, y = coordinates[-1]
+                a, b, c, e = (int(value) / units for value in patch)
+                keep(layer, (x + a, y + b, x + c, y + e), net)
             if len(coordinates) >= 2:
                 (x0, y0), (x1, y1) = coordinates[0], coordinates[-1]
                 keep(layer, (min(x0, x1) - half, min(y0, y1) - half, max(x0, x1) + half, max(y0, y1) + half), net)
             if via:
+                if via not in defined:
+                    raise SystemExit(f"abstract_pins: via {via} has no definition")
                 x, y = coordinates[-1]
-                levels = re.match(r"VIA(\d)(\d)", via)
-                known = VIA_SHAPES.get(via, None)
-                if known:
-                    for via_layer, (a, b, c, e) in known.items():
-                        keep(via_layer, (x + a, y + b, x + c, y + e), net)
-                elif levels:
-                    for via_layer in (f"M{levels.group(1)}", f"M{levels.group(2)}"):
-                        keep(via_layer, (x - GENERATED_VIA, y - GENERATED_VIA, x + GENERATED_VIA, y + GENERATED_VIA), net)
+                for via_layer, (a, b, c, e) in vias.get(via, []):
+                    keep(via_layer, (x + a, y + b, x + c, y + e), net)
 
 # OBSTRUCTIONS
 start = lef.index("  OBS")

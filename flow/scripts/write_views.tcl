@@ -25,4 +25,4 @@ write_timing_model -scene $corner -library_name $::env(DESIGN_NAME)_$corner $vie
 set abstract $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
 write_abstract_lef -bloat_occupied_layers $abstract.blanket
 exec python3 $::env(DCMP_SCRIPTS)/abstract_pins.py --lef $abstract.blanket --def $::env(RESULTS_DIR)/6_final.def \
-  --out $abstract >@ stdout
+  --tech-lef $::env(TECH_LEF) --out $abstract >@ stdout
