@@ -71,7 +71,7 @@ The implementation plan was reviewed before design work by working concrete case
      - The platform cuts rows 2 um around each macro. A 122 x 95 um compressor had 5,972 um2 outside its macros but only about 4,806 um2 of rows, so revision B would have sat at 72% of the real rows before any growth.
      - high
      - Utilization is counted over the row area (core less the macros and their halos), the halos are set explicitly, and the outline and the revision B strip are derived from it.
-     - planned: the CI floorplan check sums the row area after tap insertion, and revision A's scan netlist is placed early in revision B's outline, reporting density and legalization displacement
+     - run: the CI floorplan check sums the row area after tap insertion (49.9% in revision A), and revision A's scan netlist placed in revision B's 124.956 x 93.69 um outline gave 55.5% of rows with 0.2 um average and 9.1 um largest legalization displacement, as in revision A (record revb-trial)
    * - DR-13
      - The locked ``cells`` ceilings are twice each planned size, so a compressor of 40,000 cells passes. The output budget on ``s_axis_*`` and the input budget on ``m_axis_*`` fell only on the two ``tready`` ports, for which the requirements give no figure, and ``irq`` had the APB budget.
      - medium
