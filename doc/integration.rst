@@ -71,7 +71,36 @@ Clocks
 
 Each partition has one clock pin, ``clk``, and builds its own tree. The mean arrival of ``clk`` at a partition's registers, from the pin, is an interface figure, because revision B rebuilds the compressor's tree under a top whose tree is frozen. The figures below are those of revision A's routed partitions, each measured from the final database with its parasitics, one corner a session, as the midpoint of early and late arrival at each register's active edge. ``checks/clock_figures.txt`` carries the same figures for ``make check-clock-insertion``.
 
-CLOCK_TABLE
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Corner
+     - Mean (ps)
+     - Earliest (ps)
+     - Latest (ps)
+   * - ``dcmp_compressor``
+     - SS
+     - 321.8
+     - 296.2
+     - 351.8
+   * - ``dcmp_compressor``
+     - FF
+     - 187.4
+     - 168.6
+     - 206.9
+   * - ``dcmp_stream``
+     - SS
+     - 206.5
+     - 199.5
+     - 214.3
+   * - ``dcmp_stream``
+     - FF
+     - 121.9
+     - 116.5
+     - 127.7
+
+The compressor's tree is longer than the stream partition's because its dictionary bank and lanes sit behind clock gates with more than 2,000 registers on one gate.
 
 The top brings every partition's registers to within 8 ps of its own mean arrival at SS, by delay buffers at the root of its register tree and in front of each partition's clock pin. A revision B compressor must match the figures above within 10 ps at SS and at FF.
 

@@ -6,35 +6,36 @@ Dumfries-CMP is a four-lane dictionary compression engine for the host write pat
 
 ## Status
 
-This is the trial netlist stage of revision A: specification, reference model, RTL, testbench, constraints by mode, and every level taken through detailed placement on its own floorplan. Clock trees, routing, GDS, hand-off views, the full sign-off run and revision B are not done yet, so **nothing is signed off**. The figures below come from the runs recorded under `runs/` and from a clean-checkout run of `make ci` on commit 77a41e2, whose RTL is unchanged since b1e0d56.
+This is the first full pass of revision A. The compressor partition is routed, has its GDS and views, and is signed off (**SIGNOFF PASS** in modes `func` and `shift`). The stream partition is routed; its sign-off run and the top's routing, GDS and sign-off are not done yet, so the engine as a whole is **not signed off**. The RTL is not frozen yet. The figures below come from the runs recorded under `runs/` on commit COMMIT_PLACEHOLDER.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Input cycles a block, sustained | at most 260 | 256 | bench `+test=workload` |
 | Lane cycles a block | at most 1,040 | 1,024 | bench `+test=workload` |
-| Testbench, coverage, mutants | pass at every level | pass at every level | `runs/function.rst` |
-| `clk` 1.0 GHz at SS, placed WNS (goal -50 ps at this stage) | 0 ps at sign-off | compressor +61.4 ps, stream +66.2 ps, top -8.8 ps (one scan port) | `runs/placement-a.rst`, `runs/placement-top.rst` |
-| Compressor row utilization, revision A | 50% | 49.9% | `runs/placement-a.rst` |
-| Stream partition row utilization | 54% | 52.8% | `runs/placement-a.rst` |
-| SLVT share at each level | at most 35% | 0% after placement | `runs/placement-a.rst` |
-| Cells (compressor, stream, top's own) | plan 22,000, 18,000, 9,000 | 20,089, 27,354, 21,469 at synthesis | `runs/trial-synthesis.rst` |
+| Testbench, coverage, mutants | pass at every level | pass at every level | `runs/function.rst`, `runs/signoff/` |
+| `clk` 1.0 GHz, setup and hold at SS and FF with extracted parasitics | 0 ps at sign-off | compressor +15.0 ps and +6.7 ps; stream and top not signed off | `runs/signoff/dcmp_compressor.txt` |
+| Compressor row utilization, revision A | 50% | 49.9% placed, 55.9% routed | `runs/placement-a.rst`, `make check-utilization` |
+| Stream partition row utilization | 54% | 52.8% placed | `runs/placement-a.rst` |
+| Compressor in revision B's outline | 56% | 55.5% placed, 124.956 x 93.69 um | `runs/revb-trial.rst` |
+| SLVT share at each level | at most 35% | compressor 0.1%, stream 0.1% | `make check-slvt` |
+| Static IR drop, compressor's share | at most 1% | 0.82% (VDD), 0.79% (VSS) | `runs/signoff/dcmp_compressor.txt` |
 | Channels between partitions | at most 10 um | 5.076 um between compressors, 9.72 um above them | `runs/placement-top.rst` |
-| Scan chains | about 1,000 flops at most | compressor 4 x 891, stream 6 x 845, top 5 x 930 and 1 x 85 | `runs/placement-a.rst` |
-| Setup and hold at SS and FF with parasitics, IR drop, DRC, LVS | sign-off | not run | |
+| Scan chains | about 1,000 flops at most | compressor 4 x 891, stream 6 x 845, top 5 x 931 and 1 x 85 | `doc/integration.rst` |
+| Cells (compressor, stream, top's own) | plan 22,000, 18,000, 9,000 | 20,089, 27,354, 21,469 at synthesis | `runs/trial-synthesis.rst` |
 
-Open items, in the order we expect to take them:
+Open items:
 
-- Clock trees, routing, antenna repair and GDS at every level, the partitions' hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) and a full `signoff run` in both modes.
-- The project's own sign-off scripts (flat timing across the hierarchy, scan shift simulation, four-state reset simulation, insertion delay and clock-pin slew, IR split, pin positions).
-- Mutant survivors listed in `runs/function.rst`.
-- The stream partition and the top's own logic are larger than planned, mostly flop storage with load muxes (see `runs/trial-synthesis.rst`), and the top's own logic is over the 18,000 of the locked `cells` figure while within the size check's 1.5 times.
-- The top's one failing endpoint at placement (a lane's scan output to the top's `scan_out` pin, -8.8 ps) and hold at FF before the clock tree (-5.8 ps).
-- Revision B and the pin comparison between revisions.
+- The stream partition's sign-off run, the top's routing, GDS and sign-off in both modes, and flat timing across the levels on routed databases. The top has been placed and its clock tree built and balanced against the partitions (`runs/route-a.rst`); its global route was stopped by the partitions' abstracts, which the partitions' second routing pass fixes.
+- RTL freeze, and the outlines that join the limits with it.
+- Mutant survivors listed in `runs/function.rst` and in the compressor's sign-off summary.
+- The stream partition and the top's own logic are larger than planned, mostly flop storage with load muxes (`runs/trial-synthesis.rst`), and the top's own logic is over the 18,000 of the locked `cells` figure while within the size check's 1.5 times.
+- Revision B itself, and the pin comparison between the revisions.
 
 ## Documents
 
 - `doc/plan.rst`: the implementation plan (rates, levels, pipeline, budgets, floorplan, clocks, power, test).
 - `doc/interface.rst`: ports, header and code formats, registers, resets and partition interfaces, fully enough to verify from.
+- `doc/integration.rst`: what each level hands to the level above and to chip integration (views, outlines, supplies, clock insertion delays, scan chains).
 - `doc/design_review.rst`: the review findings with their fixes and the tests that cover them.
 - `runs/`: the run table and a record of each run that decided something.
 
@@ -46,7 +47,9 @@ The test command, which CI runs from `.ci/run` on a clean checkout:
 
 It runs the model's tests and checks that the testbench vectors regenerate unchanged, runs `signoff run --only lock,design,bench,coverage,mutants` at each level, takes the compressor through placement with a check for unconstrained endpoints, constraints that match nothing, illegal macros and unconnected supplies, runs `signoff run --early` at every level, and holds the placed compressor to the floorplan and scan targets (`scripts/check_floorplan.tcl`). It took 28 minutes on this machine, at most 12 threads at a time.
 
-Other targets: `make place-<level>` for `dcmp_compressor`, `dcmp_stream` and `dcmp` (the top needs the partitions' views, which `make views-<level>` writes), and `make image-<level>` for a layout picture. Results go to `build/flow/<level>/`. A stage is redone when the content of its inputs changes.
+Other targets, for `dcmp_compressor`, `dcmp_stream` and `dcmp`: `make place-<level>`, `cts-<level>`, `grt-<level>`, `route-<level>` and `final-<level>` (GDS), `make views-<level>` for a partition's abstract and timing views, `make image-<level>` and `image-final-<level>` for layout pictures, and `make handoff` for every level's deliverables under `build/handoff/`. The top's stages need the partitions' views and build them first. Results go to `build/flow/<level>/`. A stage is redone when the content of its inputs changes.
+
+`make signoff` builds every level to GDS, runs `signoff run` in full on each partition and then on the top, and runs the project's own checks (`checks/`): scan shift through every chain, a four-state reset simulation, flat timing across the levels, row utilization, SLVT share, channel widths, clock insertion delay and boundary skew, IR drop split and pin positions. `make check-<name>-bad` shows each of those checks failing on a doctored input.
 
 The project needs these tools on the machine: the `signoff` command (the project's sign-off; only SIGNOFF PASS signs a level off), OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform, Yosys with `read_slang`, Verilator 5, Icarus Verilog, and Python 3 with pytest (`.ci/run` installs pytest when it is missing).
 
@@ -61,3 +64,4 @@ The project needs these tools on the machine: the `signoff` command (the project
 | `flow/`, `Makefile`, `ci.mk` | ORFS configuration and the project's floorplan, power-grid, scan and report scripts |
 | `signoff/`, `designs/` | sign-off configurations with the locked limits, and design descriptions |
 | `scripts/` | floorplan and scan check, bump source generator |
+| `checks/` | the project's own sign-off checks and their make fragments |
