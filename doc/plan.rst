@@ -336,6 +336,35 @@ For the compressor, the core of 12,500 um2 less four macros of 1,404 um2 leaves 
 
 Cell area grows by roughly 10 to 25% through the clock tree, repair and hold buffering, so revision B's routed density is expected near 56% x 1.15, about 65%. We place revision A's scan netlist in revision B's outline early to confirm that it legalizes.
 
+RTL freeze and outlines
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit b1e0d56, the last commit that changed ``rtl/``. The first full pass took every partition to GDS on it, and no report of that pass called for an RTL change. A later change needs a reason from a report, a review finding or a failing test, and is recorded under ``runs/``. The outlines that the utilization targets give are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Core (um)
+     - Row utilization, placed
+   * - compressor, revision A
+     - 0 0 124.956 98.55
+     - 0 0.27 124.956 98.55
+     - 49.9% (target 50%)
+   * - compressor, revision B
+     - 0 4.86 124.956 98.55
+     - 0 5.13 124.956 98.55
+     - 55.5% (target 56%)
+   * - stream partition
+     - 0 0 161.028 45.36
+     - 0 0.27 161.028 45.36
+     - 52.8% (target 54%)
+   * - top
+     - 0 0 515.052 174.96
+     - 0 0 515.052 174.96
+     - 12.1% of the rows between the partitions
+
 Revision B
 ----------
 

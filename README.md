@@ -6,7 +6,7 @@ Dumfries-CMP is a four-lane dictionary compression engine for the host write pat
 
 ## Status
 
-This is the first full pass of revision A. The compressor partition is routed, has its GDS and views, and is signed off (**SIGNOFF PASS** in modes `func` and `shift`). The stream partition is routed; its sign-off run and the top's routing, GDS and sign-off are not done yet, so the engine as a whole is **not signed off**. The RTL is not frozen yet. The figures below come from the runs recorded under `runs/` on commit COMMIT_PLACEHOLDER.
+This is the first full pass of revision A. The compressor partition is routed, has its GDS and views, and is signed off (**SIGNOFF PASS** in modes `func` and `shift`). The stream partition is routed; its sign-off run and the top's routing, GDS and sign-off are not done yet, so the engine as a whole is **not signed off**. The RTL is frozen at commit b1e0d56, with the outline of each level stated in `doc/plan.rst` (RTL freeze and outlines). The figures below come from the runs recorded under `runs/` on commit COMMIT_PLACEHOLDER.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -26,7 +26,7 @@ This is the first full pass of revision A. The compressor partition is routed, h
 Open items:
 
 - The stream partition's sign-off run, the top's routing, GDS and sign-off in both modes, and flat timing across the levels on routed databases. The top has been placed and its clock tree built and balanced against the partitions (`runs/route-a.rst`); its global route was stopped by the partitions' abstracts, which the partitions' second routing pass fixes.
-- RTL freeze, and the outlines that join the limits with it.
+- The outlines are stated in the plan but not yet added to the sign-off configurations as goals.
 - Mutant survivors listed in `runs/function.rst` and in the compressor's sign-off summary.
 - The stream partition and the top's own logic are larger than planned, mostly flop storage with load muxes (`runs/trial-synthesis.rst`), and the top's own logic is over the 18,000 of the locked `cells` figure while within the size check's 1.5 times.
 - Revision B itself, and the pin comparison between the revisions.
