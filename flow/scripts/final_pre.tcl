@@ -26,3 +26,22 @@ foreach port [$block getBTerms] {
   incr renamed
 }
 utl::info FLW 977 "final_pre: $renamed port nets given their port's name"
+
+# PIN STRIPS
+# The routing obstructions that grt_pre.tcl put along the pin edges only
+# steered the router. A wire that the router still had to pass through one
+# would be read as a short against it, so they are removed before the
+# final database is written.
+set strip_depth [ord::microns_to_dbu 0.2]
+set die [$block getDieArea]
+set removed 0
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  set on_edge [expr { [$box xMin] == [$die xMin] || [$box xMax] == [$die xMax] ||
+    [$box yMin] == [$die yMin] || [$box yMax] == [$die yMax] }]
+  if { $on_edge && ([$box getDX] == $strip_depth || [$box getDY] == $strip_depth) } {
+    odb::dbObstruction_destroy $obstruction
+    incr removed
+  }
+}
+utl::info FLW 978 "final_pre: $removed pin strip obstructions removed"
