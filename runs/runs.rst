@@ -126,3 +126,23 @@ One row for each run that decided something. WNS and TNS are setup at SS after t
      - not run
      - 55.5% of rows
      - revb-trial
+   * - second routing, pin strips
+     - dcmp_compressor
+     - GDS, full sign-off, SIGNOFF PASS
+     - +15.0 (sign-off)
+     - 0
+     - +6.7 ps (sign-off)
+     - 0
+     - 0 routing violations, DRC passed
+     - 3,320.9 um2 of cells
+     - route-a
+   * - second routing, pin strips
+     - dcmp_stream
+     - GDS, full sign-off, rtl failed
+     - +25.3 (sign-off)
+     - 0
+     - +11.6 ps (sign-off)
+     - 0
+     - 0 after the strip obstructions were removed, DRC passed
+     - 4,263 um2 of cells
+     - route-a

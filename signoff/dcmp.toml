@@ -1,5 +1,7 @@
 include = ["signoff/dcmp.limits.toml", "signoff/dcmp_bumps.toml"]
 design = "designs/dcmp.json"
+# The top holds about 115,000 cells with its partitions, so every tool gets twice its time.
+patience = 2
 
 [files]
 synth = "build/flow/dcmp/results/asap7/dcmp/base/1_2_yosys.v"
