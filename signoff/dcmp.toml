@@ -34,6 +34,12 @@ lef = "build/flow/dcmp_stream/results/asap7/dcmp_stream/base/dcmp_stream.lef"
 gds = "build/flow/dcmp_stream/results/asap7/dcmp_stream/base/6_final.gds"
 lib = { slow = "build/flow/dcmp_stream/results/asap7/dcmp_stream/base/dcmp_stream_slow.lib", typical = "build/flow/dcmp_stream/results/asap7/dcmp_stream/base/dcmp_stream_typical.lib", fast = "build/flow/dcmp_stream/results/asap7/dcmp_stream/base/dcmp_stream_fast.lib" }
 
+# PORTS
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[1]", "apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "every register is a word at a word address, so the byte address bits are unread, and every writable field is bit 0 of its register (interface specification, Registers)"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

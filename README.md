@@ -2,34 +2,45 @@
 
 Dumfries-CMP is a four-lane dictionary compression engine for the host write path of an enterprise SSD controller. It takes 4 KiB blocks on a 128-bit AXI4-Stream input at the full rate of a PCIe Gen5 x4 link (15.75 GB/s), deals them round-robin to four compressor lanes, and returns each block in arrival order as an 8-byte header (lengths, raw flag, framing-error flag, CRC-32C) and its payload: the compressed code stream, or the raw block when the code stream would exceed 4,032 bytes. Each lane searches a 64-entry move-to-front dictionary of 4-byte tuples once a cycle. The engine is built in ASAP7 at 1.0 GHz at the SS corner, in three levels: the top `dcmp`, the stream partition `dcmp_stream` and four copies of the compressor partition `dcmp_compressor`, with 16 `fakeram_256x128` macros.
 
-![Placed engine: four compressors along the south edge, the stream partition at the centre of the north band](runs/images/dcmp_place.png)
+![Routed engine: four compressors along the south edge, the stream partition at the centre of the north band](runs/images/dcmp_final.png)
 
 ## Status
 
-This is the first full pass of revision A. The compressor partition is routed, has its GDS and views, and is signed off (**SIGNOFF PASS** in modes `func` and `shift`). The stream partition is routed; its sign-off run and the top's routing, GDS and sign-off are not done yet, so the engine as a whole is **not signed off**. The RTL is frozen at commit b1e0d56, with the outline of each level stated in `doc/plan.rst` (RTL freeze and outlines). The figures below come from the runs recorded under `runs/` on commit COMMIT_PLACEHOLDER.
+This is the first full pass of revision A. Every level is routed, has its GDS and has had a full `signoff run` in modes `func` and `shift`:
+
+| Level | Verdict | Setup, hold at sign-off | Open |
+|---|---|---|---|
+| `dcmp_compressor` | **SIGNOFF PASS** | +15.0 ps, +6.7 ps | none |
+| `dcmp_stream` | SIGNOFF OPEN | +25.3 ps, +11.6 ps | `rtl` (in `signoff/pending`) |
+| `dcmp` | SIGNOFF FAIL | hold -2.6 ps at FF on two input ports | `structure` (fixed in the configuration after the run), `electrical` (`scan_en` slew), `slack`, `routing` (three end-of-line markers) |
+
+So the engine as a whole is **not signed off**. The RTL is frozen at commit b1e0d56, with the outline of each level stated in `doc/plan.rst` (RTL freeze and outlines). The figures below come from the runs recorded under `runs/` (`runs/signoff-a.rst`, `runs/route-a.rst`, `runs/revb-trial.rst`), on the flow and configurations of commit COMMIT_PLACEHOLDER.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Input cycles a block, sustained | at most 260 | 256 | bench `+test=workload` |
 | Lane cycles a block | at most 1,040 | 1,024 | bench `+test=workload` |
 | Testbench, coverage, mutants | pass at every level | pass at every level | `runs/function.rst`, `runs/signoff/` |
-| `clk` 1.0 GHz, setup and hold at SS and FF with extracted parasitics | 0 ps at sign-off | compressor +15.0 ps and +6.7 ps; stream and top not signed off | `runs/signoff/dcmp_compressor.txt` |
-| Compressor row utilization, revision A | 50% | 49.9% placed, 55.9% routed | `runs/placement-a.rst`, `make check-utilization` |
-| Stream partition row utilization | 54% | 52.8% placed | `runs/placement-a.rst` |
+| `clk` 1.0 GHz, setup and hold at SS and FF with extracted parasitics | 0 ps | compressor +15.0 and +6.7 ps, stream +25.3 and +11.6 ps, top hold -2.6 ps | `runs/signoff/` |
+| Compressor row utilization, revision A | 50% | 49.9% placed, 56.0% routed | `make check-utilization` |
+| Stream partition row utilization | 54% | 52.8% placed, 59.1% routed | `make check-utilization` |
 | Compressor in revision B's outline | 56% | 55.5% placed, 124.956 x 93.69 um | `runs/revb-trial.rst` |
-| SLVT share at each level | at most 35% | compressor 0.1%, stream 0.1% | `make check-slvt` |
-| Static IR drop, compressor's share | at most 1% | 0.82% (VDD), 0.79% (VSS) | `runs/signoff/dcmp_compressor.txt` |
-| Channels between partitions | at most 10 um | 5.076 um between compressors, 9.72 um above them | `runs/placement-top.rst` |
+| SLVT share at each level | at most 35% | 0.1% at every level | `make check-slvt` |
+| Static IR drop | 1% a partition, 2% at the top | compressor 0.82%, stream and top passed sign-off's `ir` | `runs/signoff/` |
+| Channels between partitions | at most 10 um | widest 9.72 um | `make check-channels` |
+| Clock skew at the partition boundaries | 30 ps (project's bound) | up to 35.4 ps at SS on the routed top | `make check-clock-insertion` |
+| Pins on kept edges, revision A against B | none moved | 288 compressor pins, none moved (against the trial placement) | `make check-pins` |
 | Scan chains | about 1,000 flops at most | compressor 4 x 891, stream 6 x 845, top 5 x 931 and 1 x 85 | `doc/integration.rst` |
 | Cells (compressor, stream, top's own) | plan 22,000, 18,000, 9,000 | 20,089, 27,354, 21,469 at synthesis | `runs/trial-synthesis.rst` |
 
 Open items:
 
-- The stream partition's sign-off run, the top's routing, GDS and sign-off in both modes, and flat timing across the levels on routed databases. The top has been placed and its clock tree built and balanced against the partitions (`runs/route-a.rst`); its global route was stopped by the partitions' abstracts, which the partitions' second routing pass fixes.
-- The outlines are stated in the plan but not yet added to the sign-off configurations as goals.
-- Mutant survivors listed in `runs/function.rst` and in the compressor's sign-off summary.
+- The top: an ECO stage on the routed database for the `scan_en` slew, the two hold endpoints and the three end-of-line markers, and the partition clock balance redone on routed parasitics.
+- The stream partition's `rtl` check (pending row with its figures); `equiv` and `gatesim` pass on the same netlist.
+- Flat timing across the levels and the IR split were not judged on complete reports in this pass, and the scan shift and four-state simulations of the top's final netlist were not finished when this status was written.
+- Mutant survivors listed in `runs/function.rst` and in the sign-off summaries.
 - The stream partition and the top's own logic are larger than planned, mostly flop storage with load muxes (`runs/trial-synthesis.rst`), and the top's own logic is over the 18,000 of the locked `cells` figure while within the size check's 1.5 times.
-- Revision B itself, and the pin comparison between the revisions.
+- Revision B itself; the outlines join the sign-off configurations as goals with it.
 
 ## Documents
 
