@@ -63,4 +63,6 @@ The project's checks (``make project-checks``) on the same databases:
 * ``check-clock-insertion`` failed: the partitions' own figures equal the interface figures, but on the routed top the partitions' registers run 9 to 35 ps after the top's at SS (``u_compressor_3`` +35.4 ps, ``u_stream`` +32.9 ps, bound 30 ps) and -3 to +16 ps at FF. The tree was balanced on the tree builder's M5 estimate (top at 574.8 ps), and the routed tree came out at 529.5 ps. The balance is to be redone on routed parasitics.
 * ``check-ir-split`` and ``check-flat-timing`` ran before the stream and top runs had written their reports and parasitics, and failed for that reason.
 
-Not run: the ECO stage, and the scan shift and four-state simulations on the top's final netlist were still running when this record was written.
+* ``check-scan-shift`` passed through all 38 chains (4 compressor, 6 stream and 28 top chains end to end) and ``check-xprop`` passed at every level on the final netlists.
+
+Not run: the ECO stage that the top's findings call for.
