@@ -14,7 +14,7 @@ This is the first full pass of revision A. Every level is routed, has its GDS an
 | `dcmp_stream` | SIGNOFF OPEN | +25.3 ps, +11.6 ps | `rtl` (in `signoff/pending`) |
 | `dcmp` | SIGNOFF FAIL | hold -2.6 ps at FF on two input ports | `structure` (fixed in the configuration after the run), `electrical` (`scan_en` slew), `slack`, `routing` (three end-of-line markers) |
 
-So the engine as a whole is **not signed off**. The RTL is frozen at commit b1e0d56, with the outline of each level stated in `doc/plan.rst` (RTL freeze and outlines). The figures below come from the runs recorded under `runs/` (`runs/signoff-a.rst`, `runs/route-a.rst`, `runs/revb-trial.rst`), on the flow and configurations of commit COMMIT_PLACEHOLDER.
+So the engine as a whole is **not signed off**. The RTL is frozen at commit b1e0d56, with the outline of each level stated in `doc/plan.rst` (RTL freeze and outlines). The figures below come from the runs recorded under `runs/` (`runs/signoff-a.rst`, `runs/route-a.rst`, `runs/revb-trial.rst`), on the flow, constraints and RTL of commit b6320b5 (the top's configuration then lacked the `[[allow]]` for the APB bits, added in 9068fc6).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
