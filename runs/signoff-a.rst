@@ -61,7 +61,9 @@ The project's checks (``make project-checks``) on the same databases:
 * ``check-utilization`` passed (compressor 49.9% placed and 56.0% routed, stream 52.8% and 59.1%), ``check-slvt`` passed (0.1% at every level), ``check-channels`` passed (widest 9.72 um).
 * ``check-pins`` passed against the revision B trial placement: 288 compressor pins on kept edges, none moved. Without a revision B database it fails, as it should.
 * ``check-clock-insertion`` failed: the partitions' own figures equal the interface figures, but on the routed top the partitions' registers run 9 to 35 ps after the top's at SS (``u_compressor_3`` +35.4 ps, ``u_stream`` +32.9 ps, bound 30 ps) and -3 to +16 ps at FF. The tree was balanced on the tree builder's M5 estimate (top at 574.8 ps), and the routed tree came out at 529.5 ps. The balance is to be redone on routed parasitics.
-* ``check-ir-split`` and ``check-flat-timing`` ran before the stream and top runs had written their reports and parasitics, and failed for that reason.
+* ``check-ir-split`` ran before the top's run had written its report, and failed for that reason.
+* ``check-flat-timing``, run again on the sign-off parasitics of all three levels, failed by 0.0007 ps of hold at FF on the same ``s_axis_tdata[30]`` path; setup WNS +14.1 ps at SS, and every compressor boundary path keeps at least 17.7 ps (the plan's 15 ps).
+* The top's run passed ``mutants``. Its ``drc`` was still running after 171 windows when the run was stopped at the end of the working session, so ``drc``, ``levels``, ``goals`` and ``record`` have no result, and ``runs/signoff.csv`` has no row for the top.
 
 * ``check-scan-shift`` passed through all 38 chains (4 compressor, 6 stream and 28 top chains end to end) and ``check-xprop`` passed at every level on the final netlists.
 

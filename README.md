@@ -38,7 +38,7 @@ Open items:
 
 - The top: an ECO stage on the routed database for the `scan_en` slew, the two hold endpoints and the three end-of-line markers, and the partition clock balance redone on routed parasitics.
 - The stream partition's `rtl` check (pending row with its figures); `equiv` and `gatesim` pass on the same netlist.
-- Flat timing across the levels and the IR split were not judged on complete reports in this pass. The scan shift through all 38 chains and the four-state reset simulation passed at every level on the final netlists (`make check-scan-shift check-xprop`).
+- Flat timing (`make check-flat-timing`) fails by 0.0007 ps of hold on the same input path as the top's sign-off, with every compressor boundary path at 17.7 ps or more; the IR split was not judged on the top's report. The top's sign-off run was stopped during `drc` (171 windows done), so `drc`, `levels`, `goals` and `record` have no result yet. The scan shift through all 38 chains and the four-state reset simulation passed at every level on the final netlists (`make check-scan-shift check-xprop`).
 - Mutant survivors listed in `runs/function.rst` and in the sign-off summaries.
 - The stream partition and the top's own logic are larger than planned, mostly flop storage with load muxes (`runs/trial-synthesis.rst`), and the top's own logic is over the 18,000 of the locked `cells` figure while within the size check's 1.5 times.
 - Revision B itself; the outlines join the sign-off configurations as goals with it.
