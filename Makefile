@@ -127,6 +127,34 @@ $(addprefix views-,$(PARTITIONS)): views-%: final-%
 print-%:
 	@echo '$($*)'
 
+# TOP ECO
+# The top's last repairs run on its routed database (eco_top.tcl) in a flow
+# variant of their own, from which the final report and the GDS follow. The
+# nets listed here are rerouted whatever else changes.
+ECO_VARIANT := eco
+ECO_REROUTE := stream_collect_data[4] stream_collect_data[7] stream_collect_data[13]
+eco_results := $(FLOW_WORK)/dcmp/results/asap7/dcmp/$(ECO_VARIANT)
+eco_hash_dcmp := $(call digest,flow/scripts/eco_top.tcl $(final_inputs),$(final_hash_dcmp) $(ECO_REROUTE))
+final_results = $(if $(filter dcmp,$(1)),$(eco_results),$(call results,$(1)))
+final_variant = $(if $(filter dcmp,$(1)),$(ECO_VARIANT),$(FLOW_VARIANT))
+
+.PHONY: eco-dcmp
+eco-dcmp: final-dcmp
+	@stamp=$(eco_results)/eco.stamp; \
+	if [ -f $(eco_results)/6_final.gds ] && [ "$$(cat $$stamp 2>/dev/null)" = "$(eco_hash_dcmp)" ]; then \
+	  echo "eco-dcmp: up to date"; \
+	else \
+	  rm -f $$stamp && mkdir -p $(eco_results) && \
+	  for file in 5_route.sdc 6_1_fill.sdc; do cp $(call results,dcmp)/6_final.sdc $(eco_results)/$$file || exit 1; done && \
+	  cp $(call results,dcmp)/scan_chains.txt $(eco_results)/ && \
+	  $(call orfs,dcmp,$(DONT_USE)) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_top.tcl \
+	    RUN_LOG_NAME_STEM=6_eco DCMP_ECO_START=$(call results,dcmp) DCMP_ECO_REROUTE="$(ECO_REROUTE)" && \
+	  test -f $(eco_results)/6_1_fill.odb && \
+	  $(call orfs,dcmp,$(DONT_USE)) FLOW_VARIANT=$(ECO_VARIANT) do-6_final.sdc do-6_report do-gds && \
+	  test -f $(eco_results)/6_final.gds && echo "$(eco_hash_dcmp)" > $$stamp; \
+	fi
+
+
 synth-dcmp: views-dcmp_compressor views-dcmp_stream
 
 # LAYOUT PICTURES
@@ -134,8 +162,10 @@ $(addprefix image-,$(LEVELS)): image-%: place-%
 	$(call orfs,$*,$(DONT_USE)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/save_image.tcl \
 	  RUN_LOG_NAME_STEM=image DCMP_IMAGE_STAGE=3_place DCMP_IMAGE=$(FLOW_WORK)/$*/$*_place.png
 
-$(addprefix image-final-,$(LEVELS)): image-final-%: final-%
-	$(call orfs,$*,$(DONT_USE)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/save_image.tcl \
+$(addprefix image-final-,$(PARTITIONS)): image-final-%: final-%
+image-final-dcmp: eco-dcmp
+$(addprefix image-final-,$(LEVELS)):
+	$(call orfs,$*,$(DONT_USE)) FLOW_VARIANT=$(call final_variant,$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/save_image.tcl \
 	  RUN_LOG_NAME_STEM=image_final DCMP_IMAGE_STAGE=6_final DCMP_IMAGE=$(FLOW_WORK)/$*/$*_final.png
 
 # PLACEMENT CHECKS
@@ -170,14 +200,14 @@ PROJECT_CHECKS :=
 
 .PHONY: signoff gds $(addprefix signoff-,$(LEVELS)) project-checks
 
-gds: $(addprefix final-,$(LEVELS))
+gds: $(addprefix final-,$(PARTITIONS)) eco-dcmp
 
 $(addprefix signoff-,$(PARTITIONS)): signoff-%: final-% views-%
 	@mkdir -p $(SIGNOFF_OUT)
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/$* \
 	  2>&1 | tee $(SIGNOFF_OUT)/$*.log
 
-signoff-dcmp: final-dcmp
+signoff-dcmp: eco-dcmp
 	@mkdir -p $(SIGNOFF_OUT)
 	signoff run signoff/dcmp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/dcmp \
 	  2>&1 | tee $(SIGNOFF_OUT)/dcmp.log
@@ -204,9 +234,10 @@ HANDOFF_OUT := $(CURDIR)/build/handoff
 handoff: $(addprefix handoff-,$(LEVELS))
 
 $(addprefix handoff-,$(PARTITIONS)): handoff-%: final-% views-%
-$(addprefix handoff-,$(LEVELS)): handoff-%: final-%
+handoff-dcmp: eco-dcmp
+$(addprefix handoff-,$(LEVELS)):
 	rm -rf $(HANDOFF_OUT)/$* && mkdir -p $(HANDOFF_OUT)/$*
-	cd $(call results,$*) && cp 6_final.gds 6_final.v 6_final.spef scan_chains.txt $(HANDOFF_OUT)/$*/
+	cd $(call final_results,$*) && cp 6_final.gds 6_final.v 6_final.spef scan_chains.txt $(HANDOFF_OUT)/$*/
 	cp $(DCMP_SDC_DIR)/$*_func.sdc $(DCMP_SDC_DIR)/$*_shift.sdc $(HANDOFF_OUT)/$*/
 	if [ $* != dcmp ]; then cd $(call results,$*) && cp $*.lef $*_slow.lib $*_fast.lib $*_typical.lib \
 	  $(HANDOFF_OUT)/$*/; fi

@@ -36,7 +36,7 @@ FLAT_LIBS_fast ?= $(call flat_platform_libs,BC) $(FLAT_SRAM_LIB)
 FLAT_SIGNOFF ?= $(CURDIR)/build/signoff
 flat_signoff_files = $(addprefix $(FLAT_SIGNOFF)/$(1)/,layout/final.v parasitics/SS.spef parasitics/FF.spef)
 flat_signoff_fresh = $(and $(filter 3,$(words $(wildcard $(call flat_signoff_files,$(1))))), \
-  $(shell test $(FLAT_SIGNOFF)/$(1)/layout/final.v -nt $(call results,$(1))/6_final.odb && echo fresh))
+  $(shell test $(FLAT_SIGNOFF)/$(1)/layout/final.v -nt $(call final_results,$(1))/6_final.odb && echo fresh))
 flat_placed_netlist = $(FLAT_OUT)/placed/$(1).v
 
 ifeq ($(FLAT_STAGE),placed)
@@ -53,9 +53,9 @@ $(foreach level,$(flat_levels),$(if $(filter signoff,$(FLAT_SOURCE_$(level))), \
   $(eval FLAT_NETLIST_$(level) ?= $(FLAT_SIGNOFF)/$(level)/layout/final.v) \
   $(eval FLAT_SPEF_slow_$(level) ?= $(FLAT_SIGNOFF)/$(level)/parasitics/SS.spef) \
   $(eval FLAT_SPEF_fast_$(level) ?= $(FLAT_SIGNOFF)/$(level)/parasitics/FF.spef), \
-  $(eval FLAT_NETLIST_$(level) ?= $(call results,$(level))/6_final.v) \
-  $(eval FLAT_SPEF_slow_$(level) ?= $(call results,$(level))/6_final.spef) \
-  $(eval FLAT_SPEF_fast_$(level) ?= $(call results,$(level))/6_final.spef)))
+  $(eval FLAT_NETLIST_$(level) ?= $(call final_results,$(level))/6_final.v) \
+  $(eval FLAT_SPEF_slow_$(level) ?= $(call final_results,$(level))/6_final.spef) \
+  $(eval FLAT_SPEF_fast_$(level) ?= $(call final_results,$(level))/6_final.spef)))
 FLAT_CLOCKS ?= propagated
 endif
 

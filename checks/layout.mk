@@ -19,7 +19,7 @@ layout_verdict = status=$$?; cat $(LAYOUT_OUT)/$(1)/report.txt 2>/dev/null; \
 # The compressor's variant picks revision A (base) or revision B (revb)
 # for every check but the pin comparison, which reads both.
 LAYOUT_COMPRESSOR_VARIANT ?= base
-LAYOUT_TOP_VARIANT ?= base
+LAYOUT_TOP_VARIANT ?= eco
 layout_results = $(CURDIR)/build/flow/$(1)/results/asap7/$(1)/$(2)
 LAYOUT_RESULTS_dcmp_compressor ?= $(call layout_results,dcmp_compressor,$(LAYOUT_COMPRESSOR_VARIANT))
 LAYOUT_RESULTS_dcmp_stream ?= $(call layout_results,dcmp_stream,base)

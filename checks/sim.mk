@@ -12,11 +12,11 @@ SCAN_SHIFT_OUT ?= $(CURDIR)/build/checks/scan_shift
 XPROP_OUT ?= $(CURDIR)/build/checks/xprop
 sim_inputs := $(CURDIR)/build/checks/scan_shift/inputs
 
-sim_netlist = $(if $(filter 6_final,$(SIM_STAGE)),$(call results,$(1))/6_final.v,$(sim_inputs)/$(1)_$(SIM_STAGE).v)
+sim_netlist = $(if $(filter 6_final,$(SIM_STAGE)),$(call final_results,$(1))/6_final.v,$(sim_inputs)/$(1)_$(SIM_STAGE).v)
 $(foreach level,$(LEVELS), \
-  $(eval SIM_ODB_$(level) ?= $(call results,$(level))/$(SIM_STAGE).odb) \
+  $(eval SIM_ODB_$(level) ?= $(if $(filter 6_final,$(SIM_STAGE)),$(call final_results,$(level)),$(call results,$(level)))/$(SIM_STAGE).odb) \
   $(eval SIM_NETLIST_$(level) ?= $(call sim_netlist,$(level))) \
-  $(eval SIM_CHAINS_$(level) ?= $(call results,$(level))/scan_chains.txt))
+  $(eval SIM_CHAINS_$(level) ?= $(call final_results,$(level))/scan_chains.txt))
 
 sim_define_dcmp_compressor := LEVEL_COMPRESSOR
 sim_define_dcmp_stream := LEVEL_STREAM

@@ -5,8 +5,8 @@ patience = 2
 
 [files]
 synth = "build/flow/dcmp/results/asap7/dcmp/base/1_2_yosys.v"
-odb = "build/flow/dcmp/results/asap7/dcmp/base/6_final.odb"
-gds = "build/flow/dcmp/results/asap7/dcmp/base/6_final.gds"
+odb = "build/flow/dcmp/results/asap7/dcmp/eco/6_final.odb"
+gds = "build/flow/dcmp/results/asap7/dcmp/eco/6_final.gds"
 
 # MODES
 [[mode]]

@@ -1,0 +1,199 @@
+# Timing and routing ECO on the routed top. It starts from the final
+# database of the base run and writes 6_1_fill.odb of its own variant, from
+# which the flow's final report and GDS steps continue.
+source $::env(SCRIPTS_DIR)/load.tcl
+set start ../[file tail $::env(DCMP_ECO_START)]
+load_design $start/6_final.odb $start/6_final.sdc
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(DCMP_ECO_START)/6_final.spef
+}
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+if { [env_var_exists_and_non_empty FASTROUTE_TCL] } {
+  source $::env(FASTROUTE_TCL)
+} else {
+  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    $::env(ROUTING_LAYER_ADJUSTMENT)
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
+if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+source /opt/signoff/sdc.tcl
+
+set block [ord::get_db_block]
+
+proc dcmp_eco_summary { label } {
+  set slews [sta::max_slew_violation_count]
+  utl::info FLW 980 [format "eco %s: setup %.1f ps, hold %.1f ps, %d slew violations" $label \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] $slews]
+}
+dcmp_eco_summary start
+
+# Every cell as it stands, so that the nets of changed cells can be found.
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# PARTITION CLOCK PINS
+# The routed clock tree of the top came out faster than the tree builder's
+# estimate, while the partitions' insertion is fixed by their views, so the
+# partitions now stand late against the top's registers. A delay buffer that
+# sits between two others in a partition's chain is taken out, which saves
+# exactly its own delay, since all of them stand together. The first and the
+# last drive long wires and stay, and are made SLVT where the chain has no
+# middle buffer left to take out. A stronger buffer was slower, since its
+# input loads the tree's leaf.
+proc dcmp_view_insertion { master corner } {
+  set views [expr { $corner == "slow" ? $::env(DCMP_SLOW_VIEWS) : $::env(DCMP_FAST_VIEWS) }]
+  set file [lsearch -inline $views "*/${master}_$corner.lib"]
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
+  set pattern {_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)}
+  if { ![regexp "min$pattern" $text -> early] || ![regexp "max$pattern" $text -> late] } {
+    utl::error FLW 981 "eco: no clock tree path arcs in $file"
+  }
+  return [expr { ($early + $late) / 2.0 }]
+}
+
+proc dcmp_arrival { pin_name corner } {
+  set arrival [::clock_arrival::at_vertex [lindex [[get_pins $pin_name] vertices] 0] rise]
+  return [sta::time_sta_ui [dict get $arrival clk $corner]]
+}
+
+proc dcmp_skew { inst corner } {
+  sta::worst_slack_cmd max
+  set values {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    lappend values [sta::time_sta_ui [dict get $corners $corner]]
+  }
+  set top [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]
+  return [expr { [dcmp_arrival [$inst getName]/clk $corner] - $top + \
+    [dcmp_view_insertion [[$inst getMaster] getName] $corner] }]
+}
+
+set changed_nets {}
+set removed_cells {}
+set skew_target 20.0
+foreach inst [$block getInsts] {
+  if { ![$inst isBlock] || [string match fakeram_* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set name [$inst getName]
+  set skew [dcmp_skew $inst slow]
+  set chain [lsort [lmap buffer [$block getInsts] {
+    expr { [string match "${name}_clock_delay_*" [$buffer getName]] ? [$buffer getName] : [continue] }
+  }]]
+  foreach buffer_name [lrange $chain 1 end-1] {
+    if { $skew <= $skew_target } {
+      break
+    }
+    set buffer [$block findInst $buffer_name]
+    set saving [expr { [dcmp_arrival $buffer_name/Y slow] - [dcmp_arrival $buffer_name/A slow] }]
+    set input_net [[$buffer findITerm A] getNet]
+    set output_net [[$buffer findITerm Y] getNet]
+    foreach iterm [$output_net getITerms] {
+      if { [$iterm isInputSignal] } {
+        $iterm disconnect
+        $iterm connect $input_net
+      }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output_net
+    lappend removed_cells $buffer_name
+    lappend changed_nets [$input_net getName]
+    set skew [expr { $skew - $saving }]
+    utl::info FLW 982 [format "eco: %s removed, %.1f ps earlier at the slow corner" $buffer_name $saving]
+  }
+  foreach buffer_name [lreverse $chain] {
+    if { $skew <= $skew_target || $buffer_name in $removed_cells } {
+      continue
+    }
+    set buffer [$block findInst $buffer_name]
+    $buffer swapMaster [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
+    set skew [dcmp_skew $inst slow]
+    utl::info FLW 987 [format "eco: %s made SLVT, skew %.1f ps at the slow corner" $buffer_name $skew]
+  }
+  foreach corner {slow fast} {
+    utl::info FLW 983 [format "eco: %s registers %+.1f ps against the top's at the %s corner" \
+      $name [dcmp_skew $inst $corner] $corner]
+  }
+}
+
+# SLEW AND HOLD
+# Detailed routing put the scan enable tree of the output buffer on resistive
+# wires that global routing had not foreseen, so its slew is repaired on the
+# extracted parasitics. Hold is repaired with the flow's margin, since the
+# routed clock arrivals moved the input ports' hold checks.
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+dcmp_eco_summary repaired
+
+# LEGALIZATION
+# Only new and resized cells move, so the rest of the routing stays valid.
+set unchanged {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name] && [dict get $before $name] == [list [$inst getLocation] [[$inst getMaster] getName]] \
+    && [$inst getPlacementStatus] == "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend unchanged $inst
+  }
+}
+detailed_placement
+foreach inst $unchanged {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# NETS TO REROUTE
+# Every net on a new, moved or resized cell, and the stream's collect nets
+# whose wire ends met the partition's own wires at its pins.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name] && [dict get $before $name] == [list [$inst getLocation] [[$inst getMaster] getName]] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND} } {
+      lappend changed_nets [[$iterm getNet] getName]
+    }
+  }
+}
+foreach name $::env(DCMP_ECO_REROUTE) {
+  lappend changed_nets $name
+}
+set rerouted 0
+foreach name [lsort -unique $changed_nets] {
+  set net [$block findNet $name]
+  if { $net == "NULL" } {
+    set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+  }
+  if { $net == "NULL" } {
+    utl::error FLW 984 "eco: net $name is not in the design"
+  }
+  if { [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+utl::info FLW 985 "eco: [llength $removed_cells] clock delay buffers removed, $rerouted nets to reroute"
+global_route -end_incremental
+
+# ROUTING
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
+  -droute_end_iter 64 -verbose 1
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+if { ![design_is_routed] } {
+  utl::error FLW 986 "eco: the design has unrouted nets"
+}
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
