@@ -130,9 +130,12 @@ foreach inst [$block getInsts] {
 # Detailed routing put the scan enable tree of the output buffer on resistive
 # wires that global routing had not foreseen, so its slew is repaired on the
 # extracted parasitics. Hold is repaired with the flow's margin, since the
-# routed clock arrivals moved the input ports' hold checks.
+# routed clock arrivals moved the input ports' hold checks. New nets have no
+# parasitics in this session, and a first round read a port path 20 ps
+# better than sign-off did after its hold buffer (m_axis_tready), so hold
+# buffers must leave 25 ps of setup slack here.
 repair_design -slew_margin 10 -cap_margin 10 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 25 -verbose
 dcmp_eco_summary repaired
 
 # LEGALIZATION
