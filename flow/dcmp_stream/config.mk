@@ -6,6 +6,9 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 export VERILOG_FILES = $(addprefix $(DCMP_RTL_DIR)/,$(DCMP_STREAM_RTL))
 export SDC_FILE = $(DCMP_SDC_DIR)/dcmp_stream_flow.sdc
 
+# SYNTHESIS
+export SYNTH_CANONICALIZE_TCL = $(DCMP_ROOT)/flow/dcmp_stream/synth.tcl
+
 # FLOORPLAN
 export DIE_AREA = 0 0 161.028 45.36
 export FOOTPRINT_TCL = $(DCMP_ROOT)/flow/dcmp_stream/floorplan.tcl
