@@ -164,7 +164,7 @@ $(addprefix image-,$(LEVELS)): image-%: place-%
 
 $(addprefix image-final-,$(PARTITIONS)): image-final-%: final-%
 image-final-dcmp: eco-dcmp
-$(addprefix image-final-,$(LEVELS)):
+$(addprefix image-final-,$(LEVELS)): image-final-%:
 	$(call orfs,$*,$(DONT_USE)) FLOW_VARIANT=$(call final_variant,$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/save_image.tcl \
 	  RUN_LOG_NAME_STEM=image_final DCMP_IMAGE_STAGE=6_final DCMP_IMAGE=$(FLOW_WORK)/$*/$*_final.png
 
@@ -235,7 +235,7 @@ handoff: $(addprefix handoff-,$(LEVELS))
 
 $(addprefix handoff-,$(PARTITIONS)): handoff-%: final-% views-%
 handoff-dcmp: eco-dcmp
-$(addprefix handoff-,$(LEVELS)):
+$(addprefix handoff-,$(LEVELS)): handoff-%:
 	rm -rf $(HANDOFF_OUT)/$* && mkdir -p $(HANDOFF_OUT)/$*
 	cd $(call final_results,$*) && cp 6_final.gds 6_final.v 6_final.spef scan_chains.txt $(HANDOFF_OUT)/$*/
 	cp $(DCMP_SDC_DIR)/$*_func.sdc $(DCMP_SDC_DIR)/$*_shift.sdc $(HANDOFF_OUT)/$*/

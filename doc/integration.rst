@@ -102,7 +102,31 @@ Each partition has one clock pin, ``clk``, and builds its own tree. The mean arr
 
 The compressor's tree is longer than the stream partition's because its dictionary bank and lanes sit behind clock gates with more than 2,000 registers on one gate.
 
-The top brings every partition's registers to within 8 ps of its own mean arrival at SS, by delay buffers at the root of its register tree and in front of each partition's clock pin. A revision B compressor must match the figures above within 10 ps at SS and at FF.
+The top balances every partition's registers against its own mean arrival, by delay buffers at the root of its register tree and in front of each partition's clock pin, set at the tree stage and trimmed on the routed parasitics by the ECO stage (``runs/eco-top.rst``). On the routed top the partitions' registers run as follows against the top's (``make check-clock-insertion``, bound 30 ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - SS (ps)
+     - FF (ps)
+   * - ``u_compressor_0``
+     - +8.8
+     - -3.9
+   * - ``u_compressor_1``
+     - +8.7
+     - -10.3
+   * - ``u_compressor_2``
+     - +15.3
+     - -0.5
+   * - ``u_compressor_3``
+     - +23.1
+     - +10.9
+   * - ``u_stream``
+     - +14.3
+     - +0.1
+
+A revision B compressor must match the figures above within 10 ps at SS and at FF.
 
 Scan
 ----

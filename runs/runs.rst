@@ -116,6 +116,36 @@ One row for each run that decided something. WNS and TNS are setup at SS after t
      - not run
      - 3,477 hold buffers added
      - route-a
+   * - top routed on the partitions' second pass
+     - dcmp
+     - GDS, full sign-off (drc stopped)
+     - +10.3 (flow, extracted)
+     - 0
+     - -2.6 ps (sign-off, FF)
+     - 0
+     - 3 end-of-line markers
+     - 4,098 hold buffers at the tree
+     - signoff-a
+   * - top ECO, first round
+     - dcmp
+     - GDS, sign-off stopped after slack
+     - -6.4 (sign-off)
+     - -82
+     - passed (sign-off)
+     - 0
+     - 3 end-of-line markers
+     - 173 hold and 35 slew buffers
+     - eco-top
+   * - top ECO, hold buffers keep 25 ps of setup
+     - dcmp
+     - GDS, full sign-off
+     - +21.5 (sign-off)
+     - 0
+     - +5.6 ps (sign-off, FF)
+     - 0
+     - 3 end-of-line markers
+     - 172 hold and 35 slew buffers
+     - eco-top
    * - revision A netlist in revision B outline
      - dcmp_compressor
      - detailed placement

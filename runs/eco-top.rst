@@ -1,0 +1,56 @@
+Top ECO on the routed database
+==============================
+
+The first sign-off of the routed top (``runs/signoff-a.rst``) left three kinds of miss that belong to the routed database rather than to the plan: slew on the ``scan_en`` tree of the output buffer, hold at FF on two input ports, and partition clock pins that ran up to 35.4 ps after the top's registers at SS. We repaired them in a scripted stage, ``make eco-dcmp`` (``flow/scripts/eco_top.tcl``), which starts from the base run's ``6_final.odb`` with its extracted parasitics and writes ``6_1_fill.odb`` of the flow variant ``eco``. The flow's final report and GDS steps then continue from there, and sign-off, hand-off, pictures and the project's checks read the top from that variant.
+
+Causes
+------
+
+* Slew. The tree that drives SE of the output buffer's 1,024 storage flops was built at placement and passed the flow's repair at global routing. Detailed routing put its last nets on resistive wires: ``place5162`` (BUFx10, 113 loads, 139 fF) switches in 92 ps, but the wire adds 189 ps and SE sees 571 ps. The flow's own extraction showed the same 198 pins, so the miss came from routing, not from the sign-off extraction.
+* Hold. The top's routed clock tree came out 45 ps faster than the tree builder's estimate, which moved the reference register of the input budgets against the capture registers of ``s_axis_tdata``.
+* Skew. The same faster tree left the partitions late, since their insertion is fixed by their views.
+
+The stage
+---------
+
+* Clock balance. A delay buffer between two others in a partition's chain is taken out, which saves exactly its own delay because the chain's buffers stand together. The first and the last buffer drive long wires and stay, and are made SLVT where no middle buffer is left. Two trials failed first: taking out the first or last buffer moved the arrival by up to 85 ps in an estimate without parasitics on the changed net, and a BUFx4 in place of the last BUFx2 was slower, since its input loads the tree's leaf.
+* ``repair_design`` with 10% slew and capacitance margins on the extracted parasitics: 35 buffers on 34 nets.
+* ``repair_timing -hold`` with the flow's 15 ps margin, leaving 25 ps of setup slack: 172 hold buffers.
+* Only new and resized cells are legalized (average displacement 0.0 um, largest 17.4 um), their nets and the three collect nets of the routing markers are rerouted (211 nets), and detailed routing runs to its end.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+     - Source
+   * - Pins over the slew limit at SS
+     - 198, worst 588 ps
+     - 0
+     - sign-off ``electrical``
+   * - Hold at FF
+     - -2.6 ps, 2 endpoints
+     - passed
+     - sign-off ``slack``
+   * - Worst boundary skew at SS
+     - +35.4 ps (``u_compressor_3``)
+     - +23.1 ps (``u_compressor_3``)
+     - ``make check-clock-insertion``
+   * - Boundary skew at FF
+     - -3.3 to +16.1 ps
+     - -10.3 to +10.9 ps
+     - ``make check-clock-insertion``
+   * - Routing violations
+     - 3 end-of-line keep-outs
+     - the same 3
+     - detailed routing, 36 minutes on eight threads
+
+A first round without the setup margin on hold repair passed slew and hold at sign-off but missed setup by 6.4 ps at SS on ``m_axis_tready`` (21 endpoints, 82 ps in all): its hold buffer at the port cost 42 ps, while the ECO session, which has no parasitics on new nets, read that path 20 ps better than sign-off. The margin of 25 ps comes from that difference.
+
+The end-of-line markers stayed because they come from the stream partition's abstract. Each pin there is only its 38 nm stub at the partition's edge, so the top's router reads the end of its wire on the stub as a line end beside the partition's next wire, while in the layout the partition's own wire carries the line on. ``abstract_pins.py`` can add the pin's own wires in the window around the pin to the pin's port. With the stream's abstract so rewritten, a detailed routing run of three iterations on the ECO's DEF (scratch session, outside the flow) ended with no violation. The change moves every partition view, so the top has to be routed again on the new views before it counts.
+
+Not run: a scan shift and four-state simulation on the ECO's netlist (``make check-scan-shift check-xprop``), which the stage does not change in function.
