@@ -53,4 +53,25 @@ A first round without the setup margin on hold repair passed slew and hold at si
 
 The end-of-line markers stayed because they come from the stream partition's abstract. Each pin there is only its 38 nm stub at the partition's edge, so the top's router reads the end of its wire on the stub as a line end beside the partition's next wire, while in the layout the partition's own wire carries the line on. ``abstract_pins.py`` can add the pin's own wires in the window around the pin to the pin's port. With the stream's abstract so rewritten, a detailed routing run of three iterations on the ECO's DEF (scratch session, outside the flow) ended with no violation. The change moves every partition view, so the top has to be routed again on the new views before it counts.
 
-Not run: a scan shift and four-state simulation on the ECO's netlist (``make check-scan-shift check-xprop``), which the stage does not change in function.
+Sign-off and the project's checks
+---------------------------------
+
+The full ``signoff run`` of the ECO'd top (``runs/signoff/dcmp.txt``, with ``--record``) ended SIGNOFF OPEN: 27 checks passed, among them ``slack`` (setup +21.5 ps at SS on ``scan_out[13]``, hold +5.6 ps at FF on a scan input of the spine), ``electrical``, ``ir``, ``lvs`` and ``drc`` (55 minutes, 188 windows). Open were ``routing`` (the three markers, pending) and ``levels``, because the stream partition's own run on the netlist that the top was built on was OPEN.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``check-clock-insertion``
+     - PASS, worst boundary skew +23.1 ps at SS
+   * - ``check-scan-shift``, ``check-xprop``
+     - PASS, 38 chains on the ECO's netlist
+   * - ``check-ir-split``
+     - PASS, VDD 1.96% at the top plus 0.82% in the compressor, 2.77% of 3%
+   * - ``check-utilization``, ``check-slvt``, ``check-channels``
+     - PASS (top SLVT 0.2%)
+   * - ``check-flat-timing``
+     - FAIL: every path meets (setup +11.0 ps, hold +5.6 ps), but hold out of ``u_compressor_1`` is 11.2 ps at FF, under the plan's 15 ps at compressor boundaries (16 endpoints, ``done_raw`` to ``u_spine_control/stream_done_raw[1]`` the worst)
+
+The flat miss follows from the clock balance: taking a delay buffer out in front of ``u_compressor_1`` made its registers 18 ps earlier at SS and 10 ps at FF, and its outputs reach the top's registers that much earlier. The ECO's hold repair reads the compressor through its timing view, with the flow's 15 ps margin, in a session without parasitics on its new nets; flat timing, on the sign-off parasitics of both levels, reads the path at 11.2 ps. Which part of the difference comes from the view and which from the parasitics was not measured. The next build of the top is to repair hold at the compressor boundaries with a margin that covers that difference.

@@ -146,6 +146,16 @@ One row for each run that decided something. WNS and TNS are setup at SS after t
      - 3 end-of-line markers
      - 172 hold and 35 slew buffers
      - eco-top
+   * - register arrays mapped before synthesis
+     - dcmp_stream
+     - GDS, full sign-off, SIGNOFF PASS
+     - +42.8 (sign-off)
+     - 0
+     - +12.2 ps (sign-off)
+     - 0
+     - 0 routing violations, DRC passed
+     - 4,227 um2 of cells
+     - stream-arrays
    * - revision A netlist in revision B outline
      - dcmp_compressor
      - detailed placement

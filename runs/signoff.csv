@@ -1,4 +1,19 @@
 name,figure,value
+dcmp,bench_cycles_per_block,256
+dcmp,bench_lane_cycles_per_block,1024
+dcmp,cell_area_um2,3702.08
+dcmp,core_area_um2,90113.5
+dcmp,die_area_um2,90113.5
+dcmp,excepted_endpoints,348
+dcmp,exceptions,16
+dcmp,hold_slack_ns,0.005598
+dcmp,max_delays_ns,1
+dcmp,period_ns,1
+dcmp,power_mw,190.645
+dcmp,setup_slack_ns,0.021529
+dcmp,synth_cells,21464
+dcmp,timed_endpoints,21132
+dcmp,wire_length_um,292345
 dcmp_compressor,bench_cycles_per_block,256
 dcmp_compressor,bench_lane_cycles_per_block,1024
 dcmp_compressor,cell_area_um2,3320.92
@@ -15,15 +30,15 @@ dcmp_compressor,timed_endpoints,15654
 dcmp_compressor,wire_length_um,139748
 dcmp_stream,bench_cycles_per_block,256
 dcmp_stream,bench_lane_cycles_per_block,1024
-dcmp_stream,cell_area_um2,4262.97
+dcmp_stream,cell_area_um2,4227.06
 dcmp_stream,core_area_um2,7260.75
 dcmp_stream,die_area_um2,7304.23
 dcmp_stream,excepted_endpoints,0
 dcmp_stream,exceptions,4
-dcmp_stream,hold_slack_ns,0.011605
+dcmp_stream,hold_slack_ns,0.012225
 dcmp_stream,period_ns,1
-dcmp_stream,power_mw,15.8389
-dcmp_stream,setup_slack_ns,0.025294
-dcmp_stream,synth_cells,27352
-dcmp_stream,timed_endpoints,20870
-dcmp_stream,wire_length_um,120536
+dcmp_stream,power_mw,15.4343
+dcmp_stream,setup_slack_ns,0.042838
+dcmp_stream,synth_cells,26698
+dcmp_stream,timed_endpoints,20802
+dcmp_stream,wire_length_um,118548

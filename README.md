@@ -6,39 +6,44 @@ Dumfries-CMP is a four-lane dictionary compression engine for the host write pat
 
 ## Status
 
-This is the first full pass of revision A. Every level is routed, has its GDS and has had a full `signoff run` in modes `func` and `shift`:
+This is the first full pass of revision A, closed by an ECO on the routed top. Every level is routed, has its GDS and has had a full `signoff run` in modes `func` and `shift`:
 
 | Level | Verdict | Setup, hold at sign-off | Open |
 |---|---|---|---|
 | `dcmp_compressor` | **SIGNOFF PASS** | +15.0 ps, +6.7 ps | none |
-| `dcmp_stream` | SIGNOFF OPEN | +25.3 ps, +11.6 ps | `rtl` (in `signoff/pending`) |
-| `dcmp` | SIGNOFF FAIL | hold -2.6 ps at FF on two input ports | `structure` (fixed in the configuration after the run), `electrical` (`scan_en` slew), `slack`, `routing` (three end-of-line markers) |
+| `dcmp_stream` | **SIGNOFF PASS** | +42.8 ps, +12.2 ps | none |
+| `dcmp` | SIGNOFF OPEN | +21.5 ps, +5.6 ps | `routing` (three end-of-line markers, pending), `levels` (the stream partition it was built on was OPEN) |
 
-So the engine as a whole is **not signed off**. The RTL is frozen at commit b1e0d56, with the outline of each level stated in `doc/plan.rst` (RTL freeze and outlines). The figures below come from the runs recorded under `runs/` (`runs/signoff-a.rst`, `runs/route-a.rst`, `runs/revb-trial.rst`), on the flow, constraints and RTL of commit b6320b5 (the top's configuration then lacked the `[[allow]]` for the APB bits, added in 9068fc6).
+So the engine as a whole is **not signed off**. The top's run passed `drc` and `lvs` on the merged GDS, and the project's flat timing misses its own margin at one compressor boundary (below). The RTL is frozen at commit b1e0d56, with the outline of each level stated in `doc/plan.rst` (RTL freeze and outlines).
+
+Where the figures come from: the compressor from commit 120802a (`runs/signoff-a.rst`); the top from commit 9c67b71, built on the stream partition as it was before its register arrays were mapped ahead of synthesis (`runs/eco-top.rst`); the stream partition from commit 25e697a, which maps them (`runs/stream-arrays.rst`). Commit fdb4833 changed the partitions' abstracts, so at the current commit the top is older than its partitions' views and has to be built again before its figures count.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Input cycles a block, sustained | at most 260 | 256 | bench `+test=workload` |
 | Lane cycles a block | at most 1,040 | 1,024 | bench `+test=workload` |
 | Testbench, coverage, mutants | pass at every level | pass at every level | `runs/function.rst`, `runs/signoff/` |
-| `clk` 1.0 GHz, setup and hold at SS and FF with extracted parasitics | 0 ps | compressor +15.0 and +6.7 ps, stream +25.3 and +11.6 ps, top hold -2.6 ps | `runs/signoff/` |
+| `clk` 1.0 GHz, setup and hold at SS and FF with extracted parasitics | 0 ps | compressor +15.0 and +6.7 ps, stream +42.8 and +12.2 ps, top +21.5 and +5.6 ps | `runs/signoff/` |
+| Flat timing across the levels, at SS and FF in both modes | 0 ps, and 15 ps at compressor boundaries (plan) | setup +11.0 ps, hold +5.6 ps; hold out of `u_compressor_1` 11.2 ps | `make check-flat-timing` |
 | Compressor row utilization, revision A | 50% | 49.9% placed, 56.0% routed | `make check-utilization` |
-| Stream partition row utilization | 54% | 52.8% placed, 59.1% routed | `make check-utilization` |
+| Stream partition row utilization | 54% | 52.2% placed, 58.6% routed | `make check-utilization` |
 | Compressor in revision B's outline | 56% | 55.5% placed, 124.956 x 93.69 um | `runs/revb-trial.rst` |
-| SLVT share at each level | at most 35% | 0.1% at every level | `make check-slvt` |
-| Static IR drop | 1% a partition, 2% at the top | compressor 0.82%, stream and top passed sign-off's `ir` | `runs/signoff/` |
+| SLVT share at each level | at most 35% | compressor 0.1%, stream 0.1%, top 0.2% | `make check-slvt` |
+| Static IR drop | 3% a rail, shared 1% a partition and 2% at the top | top 1.96%, compressor 0.82%, stream 0.28%; worst total 2.77% | `make check-ir-split` |
 | Channels between partitions | at most 10 um | widest 9.72 um | `make check-channels` |
-| Clock skew at the partition boundaries | 30 ps (project's bound) | up to 35.4 ps at SS on the routed top | `make check-clock-insertion` |
+| Clock skew at the partition boundaries | 30 ps (project's bound) | +8.7 to +23.1 ps at SS, -10.3 to +10.9 ps at FF | `make check-clock-insertion` |
 | Pins on kept edges, revision A against B | none moved | 288 compressor pins, none moved (against the trial placement) | `make check-pins` |
 | Scan shift and four-state reset on the final netlists | pass | pass at every level, 38 chains | `make check-scan-shift check-xprop` |
 | Scan chains | about 1,000 flops at most | compressor 4 x 891, stream 6 x 845, top 5 x 931 and 1 x 85 | `doc/integration.rst` |
-| Cells (compressor, stream, top's own) | plan 22,000, 18,000, 9,000 | 20,089, 27,354, 21,469 at synthesis | `runs/trial-synthesis.rst` |
+| Cells (compressor, stream, top's own) | plan 22,000, 18,000, 9,000 | 20,089, 26,698, 21,464 at synthesis | `runs/trial-synthesis.rst`, `runs/signoff.csv` |
+| Power at TT, workload | none stated | top 190.6 mW with its partitions | `runs/signoff.csv` |
+
+The project's checks above ran on the ECO'd top with the stream partition it was built on. `make check-pins` fails without a revision B database, as it should, and passed with the trial placement named on the command line.
 
 Open items:
 
-- The top: an ECO stage on the routed database for the `scan_en` slew, the two hold endpoints and the three end-of-line markers, and the partition clock balance redone on routed parasitics.
-- The stream partition's `rtl` check (pending row with its figures); `equiv` and `gatesim` pass on the same netlist.
-- Flat timing (`make check-flat-timing`) fails by 0.0007 ps of hold on the same input path as the top's sign-off, with every compressor boundary path at 17.7 ps or more; the IR split was not judged on the top's report. The top's sign-off run was stopped during `drc` (171 windows done), so `drc`, `levels`, `goals` and `record` have no result yet. The scan shift through all 38 chains and the four-state reset simulation passed at every level on the final netlists (`make check-scan-shift check-xprop`).
+- The top has to be built again on the current partition views: the stream partition's array mapping and the abstracts that carry each pin's own wires in its port. A scratch routing of the ECO'd top with the stream's abstract so rewritten cleared the three end-of-line markers (`runs/eco-top.rst`).
+- Flat timing: hold out of `u_compressor_1` is 11.2 ps at FF (16 endpoints under the plan's 15 ps), since the ECO brought that partition's clock 18 ps earlier at SS. The rebuilt top's ECO is to repair hold at the compressor boundaries with that margin.
 - Mutant survivors listed in `runs/function.rst` and in the sign-off summaries.
 - The stream partition and the top's own logic are larger than planned, mostly flop storage with load muxes (`runs/trial-synthesis.rst`), and the top's own logic is over the 18,000 of the locked `cells` figure while within the size check's 1.5 times.
 - Revision B itself; the outlines join the sign-off configurations as goals with it.
@@ -59,7 +64,7 @@ The test command, which CI runs from `.ci/run` on a clean checkout:
 
 It runs the model's tests and checks that the testbench vectors regenerate unchanged, runs `signoff run --only lock,design,bench,coverage,mutants` at each level, takes the compressor through placement with a check for unconstrained endpoints, constraints that match nothing, illegal macros and unconnected supplies, runs `signoff run --early` at every level, and holds the placed compressor to the floorplan and scan targets (`scripts/check_floorplan.tcl`). It took 28 minutes on this machine, at most 12 threads at a time.
 
-Other targets, for `dcmp_compressor`, `dcmp_stream` and `dcmp`: `make place-<level>`, `cts-<level>`, `grt-<level>`, `route-<level>` and `final-<level>` (GDS), `make views-<level>` for a partition's abstract and timing views, `make image-<level>` and `image-final-<level>` for layout pictures, and `make handoff` for every level's deliverables under `build/handoff/`. The top's stages need the partitions' views and build them first. Results go to `build/flow/<level>/`. A stage is redone when the content of its inputs changes.
+Other targets, for `dcmp_compressor`, `dcmp_stream` and `dcmp`: `make place-<level>`, `cts-<level>`, `grt-<level>`, `route-<level>` and `final-<level>` (GDS), `make eco-dcmp` for the top's ECO on its routed database (its final database and GDS), `make views-<level>` for a partition's abstract and timing views, `make image-<level>` and `image-final-<level>` for layout pictures, and `make handoff` for every level's deliverables under `build/handoff/`. The top's stages need the partitions' views and build them first. Results go to `build/flow/<level>/`. A stage is redone when the content of its inputs changes.
 
 `make signoff` builds every level to GDS, runs `signoff run` in full on each partition and then on the top, and runs the project's own checks (`checks/`): scan shift through every chain, a four-state reset simulation, flat timing across the levels, row utilization, SLVT share, channel widths, clock insertion delay and boundary skew, IR drop split and pin positions. `make check-<name>-bad` shows each of those checks failing on a doctored input.
 
