@@ -135,6 +135,52 @@ foreach inst [$block getInsts] {
 # better than sign-off did after its hold buffer (m_axis_tready), so hold
 # buffers must leave 25 ps of setup slack here.
 repair_design -slew_margin 10 -cap_margin 10 -verbose
+
+# COMPRESSOR BOUNDARY
+# The plan keeps 15 ps of hold on every path out of a compressor, and flat
+# timing read one such path at 11.2 ps after this session had repaired it to
+# 15 ps through the compressor's view. The top's registers that capture
+# compressor outputs get 10 ps more hold uncertainty for the repair only.
+set pending {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] == "dcmp_compressor" } {
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
+        lappend pending [$iterm getNet]
+      }
+    }
+  }
+}
+set seen {}
+set boundary_clock_pins {}
+while { [llength $pending] > 0 } {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  if { [dict exists $seen [$net getName]] } {
+    continue
+  }
+  dict set seen [$net getName] 1
+  foreach load [$net getITerms] {
+    if { ![$load isInputSignal] } {
+      continue
+    }
+    set cell [$load getInst]
+    if { [$cell isBlock] } {
+      continue
+    }
+    if { [$cell findITerm CLK] != "NULL" } {
+      lappend boundary_clock_pins [get_pins [$cell getName]/CLK]
+      continue
+    }
+    foreach output [$cell getITerms] {
+      if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+        lappend pending [$output getNet]
+      }
+    }
+  }
+}
+set_clock_uncertainty -hold [expr { 10 + 10 }] [lsort -unique $boundary_clock_pins]
+utl::info FLW 988 "eco: [llength [lsort -unique $boundary_clock_pins]] registers capture compressor outputs"
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 25 -verbose
 dcmp_eco_summary repaired
 
