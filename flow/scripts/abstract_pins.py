@@ -96,13 +96,24 @@ for name, body in re.findall(r"-\s+(\S+)(.*?);", via_section, re.S):
 # the stub at the edge, and the top's router would read the end of its wire
 # on that stub as a line end beside the block's next wire (LEF58 end-of-line
 # keep-out), where the block's own wire in fact carries the line on.
+# Only wires on the pin's own track join, so that the port stays on one
+# track for the macro placer's alignment (MPL-0005).
 windows = {}
 pin_layers = {}
+tracks = {}
 ports = {}
 for name, layer, *box in pins:
     x0, y0, x1, y1 = (float(value) for value in box)
     windows[name] = (x0 - WINDOW, y0 - WINDOW, x1 + WINDOW, y1 + WINDOW)
     pin_layers[name] = layer
+    if y0 <= 1e-6 or y1 >= height - 1e-6:
+        tracks[name] = (x0 - 1e-6, -1.0, x1 + 1e-6, height + 1.0)
+    else:
+        tracks[name] = (-1.0, y0 - 1e-6, width + 1.0, y1 + 1e-6)
+
+
+def inside(box, area):
+    return area[0] <= box[0] and box[2] <= area[2] and area[1] <= box[1] and box[3] <= area[3]
 
 
 def keep(layer, box, net, exact=None):
@@ -110,8 +121,9 @@ def keep(layer, box, net, exact=None):
         return
     pieces = [box]
     if net in windows:
-        if layer == pin_layers[net] and overlaps(box, windows[net]):
-            x0, y0, x1, y1 = exact or box
+        port = exact or box
+        if layer == pin_layers[net] and overlaps(port, windows[net]) and inside(port, tracks[net]):
+            x0, y0, x1, y1 = port
             ports.setdefault(net, []).append((max(x0, 0.0), max(y0, 0.0), min(x1, width), min(y1, height)))
             return
         pieces = subtract(box, windows[net])
