@@ -16,7 +16,7 @@ This is the first full pass of revision A, closed by an ECO on the routed top. E
 
 So the engine as a whole is **not signed off**. The top's run passed `drc` and `lvs` on the merged GDS, and the project's flat timing misses its own margin at one compressor boundary (below). The RTL is frozen at commit b1e0d56, with the outline of each level stated in `doc/plan.rst` (RTL freeze and outlines).
 
-Where the figures come from: the compressor from commit 120802a (`runs/signoff-a.rst`); the top from commit 9c67b71, built on the stream partition as it was before its register arrays were mapped ahead of synthesis (`runs/eco-top.rst`); the stream partition from commit 25e697a, which maps them (`runs/stream-arrays.rst`). Commit fdb4833 changed the partitions' abstracts, so at the current commit the top is older than its partitions' views and has to be built again before its figures count.
+Where the figures come from: the compressor from commit 120802a (`runs/signoff-a.rst`); the top from commit 9c67b71, built on the stream partition as it was before its register arrays were mapped ahead of synthesis (`runs/eco-top.rst`); the stream partition from commit 25e697a, which maps them (`runs/stream-arrays.rst`). Commits fdb4833 and c7399c8 changed the partitions' abstracts, so at the current commit the top is older than its partitions' views and has to be built again before its figures count.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
