@@ -51,7 +51,21 @@ Results
 
 A first round without the setup margin on hold repair passed slew and hold at sign-off but missed setup by 6.4 ps at SS on ``m_axis_tready`` (21 endpoints, 82 ps in all): its hold buffer at the port cost 42 ps, while the ECO session, which has no parasitics on new nets, read that path 20 ps better than sign-off. The margin of 25 ps comes from that difference.
 
-The end-of-line markers stayed because they come from the stream partition's abstract. Each pin there is only its 38 nm stub at the partition's edge, so the top's router reads the end of its wire on the stub as a line end beside the partition's next wire, while in the layout the partition's own wire carries the line on. ``abstract_pins.py`` can add the pin's own wires in the window around the pin to the pin's port. With the stream's abstract so rewritten, a detailed routing run of three iterations on the ECO's DEF (scratch session, outside the flow) ended with no violation. The change moves every partition view, so the top has to be routed again on the new views before it counts. The first rebuild of the top on those views stopped in macro placement (MPL-0005, a compressor pin whose port had taken a wire on the next track), so ports now take only wires on the pin's own track. That form has not been through a routing run yet.
+The end-of-line markers stayed because they come from the stream partition's abstract. Each pin there is only its 38 nm stub at the partition's edge, so the top's router reads the end of its wire on the stub as a line end beside the partition's next wire, while in the layout the partition's own wire carries the line on. We tried carrying the pin's own wires in its port, in three steps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Result
+   * - stub plus every wire of the pin's net in the 0.1 um window around it
+     - a three-iteration detailed routing of the ECO'd top's DEF with the stream's abstract so rewritten (scratch session) ended with no violation; the top's rebuild on such views stopped in macro placement (MPL-0005 at ``u_compressor_0/deal_data[117]``, whose port took a wire on the next track)
+   * - the same, on the pin's own track only
+     - floorplan and placement passed, global routing failed with 880 overflow on M2 and M3 over the compressors (y 91 to 98 um, GRT-0116): a port could reach 7 um into the block (``deal_data[1]``, 91.71 to 98.55 um), and the router took such pins in the block's covered gcells
+   * - stub only (as before)
+     - back in place, since it routes with the three markers
+
+A port clipped to the window would keep the router at the edge. Whether the merged line end then meets the obstruction that follows it on the same track was not tried.
 
 Sign-off and the project's checks
 ---------------------------------

@@ -16,7 +16,7 @@ This is the first full pass of revision A, closed by an ECO on the routed top. E
 
 So the engine as a whole is **not signed off**. The top's run passed `drc` and `lvs` on the merged GDS, and the project's flat timing misses its own margin at one compressor boundary (below). The RTL is frozen at commit b1e0d56, with the outline of each level stated in `doc/plan.rst` (RTL freeze and outlines).
 
-Where the figures come from: the compressor from commit 120802a (`runs/signoff-a.rst`); the top from commit 9c67b71, built on the stream partition as it was before its register arrays were mapped ahead of synthesis (`runs/eco-top.rst`); the stream partition from commit 25e697a, which maps them (`runs/stream-arrays.rst`). Commits fdb4833 and c7399c8 changed the partitions' abstracts, so at the current commit the top is older than its partitions' views and has to be built again before its figures count.
+Where the figures come from: the compressor from commit 120802a (`runs/signoff-a.rst`); the top from commit 9c67b71, built on the stream partition as it was before its register arrays were mapped ahead of synthesis (`runs/eco-top.rst`); the stream partition from commit 25e697a, which maps them (`runs/stream-arrays.rst`). At the current commit the stream partition's views come from its rebuild, so the top is older than them and has to be built again before its figures count.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -42,8 +42,9 @@ The project's checks above ran on the ECO'd top with the stream partition it was
 
 Open items:
 
-- The top has to be built again on the current partition views: the stream partition's array mapping and the abstracts that carry each pin's own wires in its port. A scratch routing of the ECO'd top with the stream's abstract so rewritten cleared the three end-of-line markers (`runs/eco-top.rst`).
-- Flat timing: hold out of `u_compressor_1` is 11.2 ps at FF (16 endpoints under the plan's 15 ps), since the ECO brought that partition's clock 18 ps earlier at SS. The rebuilt top's ECO is to repair hold at the compressor boundaries with that margin.
+- The top has to be built again on the stream partition's new views, then put through the ECO stage and sign-off.
+- The three end-of-line markers at the stream's collect pins (pending). Carrying each pin's own wire in its abstract port cleared them in a scratch routing, but the longer ports broke the top's macro placement and then its global routing, so the abstracts are back as they were (`runs/eco-top.rst`).
+- Flat timing: hold out of `u_compressor_1` is 11.2 ps at FF (16 endpoints under the plan's 15 ps), since the ECO brought that partition's clock 18 ps earlier at SS. The ECO stage now repairs hold at the 580 registers that capture compressor outputs with 10 ps more margin; that has not been run yet.
 - Mutant survivors listed in `runs/function.rst` and in the sign-off summaries.
 - The stream partition and the top's own logic are larger than planned, mostly flop storage with load muxes (`runs/trial-synthesis.rst`), and the top's own logic is over the 18,000 of the locked `cells` figure while within the size check's 1.5 times.
 - Revision B itself; the outlines join the sign-off configurations as goals with it.
