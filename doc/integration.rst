@@ -147,7 +147,7 @@ Every chain holds flops of one clock domain and ends on no synchronizer's first 
    * - ``dcmp_stream``
      - ``scan_in[5:0]``, ``scan_out[5:0]``
      - ``clk``
-     - 845 each
+     - 842, 842, 842, 842, 842, 843
    * - ``dcmp``, its own flops
      - ``scan_in[26:22]``, ``scan_out[26:22]``
      - ``clk``

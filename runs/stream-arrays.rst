@@ -58,4 +58,6 @@ Fix
 
 The partition was rebuilt with the mapping from synthesis to its views in a second checkout of the repository, with ``make views-dcmp_stream`` on six threads, and run through ``signoff run`` in full there: every check passed but ``record``, which that run was not asked to write. The same build was then taken into this repository's build folder (its inputs have the same content, only the checkout's path differs), its views were written again, and ``make signoff-dcmp_stream SIGNOFF_RECORD=--record`` gave SIGNOFF PASS (``runs/signoff/dcmp_stream.txt``, 26 checks passed, ``runs/signoff.csv``).
 
+``make check-scan-shift check-xprop SIM_LEVELS=dcmp_stream`` passed on the new final netlist (6 chains of 842 and 843 flops).
+
 The top was built and signed off on the partition as it was before the mapping (``runs/eco-top.rst``), so it has to be built again on the new views.

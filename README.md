@@ -34,7 +34,7 @@ Where the figures come from: the compressor from commit 120802a (`runs/signoff-a
 | Clock skew at the partition boundaries | 30 ps (project's bound) | +8.7 to +23.1 ps at SS, -10.3 to +10.9 ps at FF | `make check-clock-insertion` |
 | Pins on kept edges, revision A against B | none moved | 288 compressor pins, none moved (against the trial placement) | `make check-pins` |
 | Scan shift and four-state reset on the final netlists | pass | pass at every level, 38 chains | `make check-scan-shift check-xprop` |
-| Scan chains | about 1,000 flops at most | compressor 4 x 891, stream 6 x 845, top 5 x 931 and 1 x 85 | `doc/integration.rst` |
+| Scan chains | about 1,000 flops at most | compressor 4 x 891, stream 5 x 842 and 1 x 843, top 5 x 931 and 1 x 85 | `doc/integration.rst` |
 | Cells (compressor, stream, top's own) | plan 22,000, 18,000, 9,000 | 20,089, 26,698, 21,464 at synthesis | `runs/trial-synthesis.rst`, `runs/signoff.csv` |
 | Power at TT, workload | none stated | top 190.6 mW with its partitions | `runs/signoff.csv` |
 
