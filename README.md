@@ -38,7 +38,7 @@ Where the figures come from: the compressor from commit 120802a (`runs/signoff-a
 | Cells (compressor, stream, top's own) | plan 22,000, 18,000, 9,000 | 20,089, 26,698, 21,464 at synthesis | `runs/trial-synthesis.rst`, `runs/signoff.csv` |
 | Power at TT, workload | none stated | top 190.6 mW with its partitions | `runs/signoff.csv` |
 
-The project's checks above ran on the ECO'd top with the stream partition it was built on. `make check-pins` fails without a revision B database, as it should, and passed with the trial placement named on the command line.
+The checks of the top and across the levels (flat timing, IR split, clock insertion, channels, scan) ran on the ECO'd top with the stream partition it was built on; the stream partition's utilization, scan shift and four-state reset were run again on its rebuild. `make check-pins` fails without a revision B database, as it should, and passed with the trial placement named on the command line.
 
 Open items:
 
