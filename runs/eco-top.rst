@@ -64,8 +64,10 @@ The end-of-line markers stayed because they come from the stream partition's abs
      - floorplan and placement passed, global routing failed with 880 overflow on M2 and M3 over the compressors (y 91 to 98 um, GRT-0116): a port could reach 7 um into the block (``deal_data[1]``, 91.71 to 98.55 um), and the router took such pins in the block's covered gcells
    * - stub only (as before)
      - back in place, since it routes with the three markers
+   * - on-track wires clipped to the window (scratch script, not in the flow)
+     - the same scratch routing of the ECO'd top's DEF ended with no violation; macro placement and global routing of a rebuild have not been run with it
 
-A port clipped to the window would keep the router at the edge. Whether the merged line end then meets the obstruction that follows it on the same track was not tried.
+A rebuild of the top on the array-mapped stream partition with stub-only abstracts reached detailed routing at the end of this work (0 global-route overflow, setup +1.4 ps at global route, 26.6 minutes of detailed routing on twelve threads) with one marker left, at ``stream_collect_data[4]``. It has not been through the ECO stage or sign-off.
 
 Sign-off and the project's checks
 ---------------------------------
