@@ -42,7 +42,7 @@ The checks of the top and across the levels (flat timing, IR split, clock insert
 
 Open items:
 
-- The top has to be built again on the stream partition's new views, then put through the ECO stage and sign-off.
+- The top has to be built again on the stream partition's new views, then put through the ECO stage and sign-off. A rebuild reached detailed routing with one end-of-line marker left (`runs/eco-top.rst`).
 - The three end-of-line markers at the stream's collect pins (pending). Carrying each pin's own wire in its abstract port cleared them in a scratch routing, but the longer ports broke the top's macro placement and then its global routing, so the abstracts are back as they were (`runs/eco-top.rst`).
 - Flat timing: hold out of `u_compressor_1` is 11.2 ps at FF (16 endpoints under the plan's 15 ps), since the ECO brought that partition's clock 18 ps earlier at SS. The ECO stage now repairs hold at the 580 registers that capture compressor outputs with 10 ps more margin; that has not been run yet.
 - Mutant survivors listed in `runs/function.rst` and in the sign-off summaries.
