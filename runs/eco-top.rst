@@ -91,3 +91,12 @@ The full ``signoff run`` of the ECO'd top (``runs/signoff/dcmp.txt``, with ``--r
      - FAIL: every path meets (setup +11.0 ps, hold +5.6 ps), but hold out of ``u_compressor_1`` is 11.2 ps at FF, under the plan's 15 ps at compressor boundaries (16 endpoints, ``done_raw`` to ``u_spine_control/stream_done_raw[1]`` the worst)
 
 The flat miss follows from the clock balance: taking a delay buffer out in front of ``u_compressor_1`` made its registers 18 ps earlier at SS and 10 ps at FF, and its outputs reach the top's registers that much earlier. The ECO's hold repair reads the compressor through its timing view, with the flow's 15 ps margin, in a session without parasitics on its new nets; flat timing, on the sign-off parasitics of both levels, reads the path at 11.2 ps. Which part of the difference comes from the view and which from the parasitics was not measured. The next build of the top is to repair hold at the compressor boundaries with a margin that covers that difference.
+
+Rebuild on the array-mapped stream partition (commit 3ef7854)
+-------------------------------------------------------------
+
+The top was rebuilt from synthesis on the stream partition's new views (stub-only abstracts), through the flow to detailed routing on twelve threads, and put through the ECO stage with 10 ps of extra hold margin at the 580 registers that capture compressor outputs. The ECO session read setup -7.1 ps and hold -16.0 ps at its start, inserted 32 slew buffers and 442 hold buffers, took out one partition clock delay buffer (before ``u_compressor_1``), rerouted 470 nets and ended with one routing violation, the end-of-line marker at ``stream_collect_data[4]``.
+
+Its full ``signoff run`` (``runs/signoff/dcmp.txt`` as of that commit's record, 50 minutes of ``drc``) ended SIGNOFF OPEN with 28 checks passed, ``levels`` among them; setup +3.1 ps at SS, hold +15.0 ps at FF, power 190.4 mW at TT. Only ``routing`` was open, on the one marker.
+
+``make check-flat-timing`` on it: every path met (setup +9.6 ps, hold +6.5 ps), and hold out of ``u_compressor_1`` rose to 16.3 ps, but two paths out of ``u_compressor_2`` read 13.9 ps (``collect_data[26]`` to ``u_spine_collect/lane_data_q[2][26]``, no hold buffer on it), so the check failed on the plan's 15 ps. That path has no buffer because the ECO read it above its 25 ps. The cause is in the compressor's fast view: a scratch session on the compressor's routed database at FF, with one corner loaded, timed each of its 149 outputs from ``clk``. The view's arc for ``collect_data[26]`` (about 250 ps at the load it sees) equals the late arrival without derate (249.3 ps), while the early arrival with the partition's 0.95 derate is 229.8 ps; the top derates the view's single arc by 0.95 for hold, 236.8 ps, so it reads that output 7 ps late. Over the 149 outputs the difference is 5.8 to 15.8 ps (median 7.1), and the parasitics of sign-off's FF extraction add the rest of the 11 ps seen. The ECO's extra margin at those registers is raised from 10 to 20 ps.
