@@ -68,9 +68,11 @@ shapes = {layer: [] for layer in LAYERS}
 # VIA SHAPES
 # Fixed vias from the technology LEF, generated ones from the DEF, each as
 # its metal rectangles in um around the via's origin.
+technology = open(arguments.tech_lef).read()
+drawn = {layer: float(re.search(r"\nLAYER " + layer + r"\n.*?WIDTH (\S+) ;", technology, re.S).group(1)) for layer in LAYERS}
 vias = {}
 defined = set()
-for name, body in re.findall(r"\nVIA (\S+).*?\n(.*?)\nEND \1", open(arguments.tech_lef).read(), re.S):
+for name, body in re.findall(r"\nVIA (\S+).*?\n(.*?)\nEND \1", technology, re.S):
     defined.add(name)
     layer = None
     for line in body.split("\n"):
@@ -89,18 +91,46 @@ for name, body in re.findall(r"-\s+(\S+)(.*?);", via_section, re.S):
 
 
 # Each pin's own wires are left open in a window around the pin, so that
-# the via that reaches it from above does not land on an obstruction.
+# the via that reaches it from above does not land on an obstruction. Its
+# wires on the pin's layer there join the pin's port: the pin alone is only
+# the stub at the edge, and the top's router would read the end of its wire
+# on that stub as a line end beside the block's next wire (LEF58 end-of-line
+# keep-out), where the block's own wire in fact carries the line on.
+# Only wires on the pin's own track join, clipped to the window: a port
+# off the track stops the top's macro placement (MPL-0005), and a port that
+# runs deep into the block draws the top's global routes into its covered
+# area (overflow over the compressors).
 windows = {}
+pin_layers = {}
+tracks = {}
+ports = {}
 for name, layer, *box in pins:
     x0, y0, x1, y1 = (float(value) for value in box)
     windows[name] = (x0 - WINDOW, y0 - WINDOW, x1 + WINDOW, y1 + WINDOW)
+    pin_layers[name] = layer
+    if y0 <= 1e-6 or y1 >= height - 1e-6:
+        tracks[name] = (x0 - 1e-6, -1.0, x1 + 1e-6, height + 1.0)
+    else:
+        tracks[name] = (-1.0, y0 - 1e-6, width + 1.0, y1 + 1e-6)
 
 
-def keep(layer, box, net):
+def inside(box, area):
+    return area[0] <= box[0] and box[2] <= area[2] and area[1] <= box[1] and box[3] <= area[3]
+
+
+def keep(layer, box, net, exact=None):
     if layer not in shapes or not any(overlaps(box, strip) for strip in strips.values()):
         return
     pieces = [box]
     if net in windows:
+        port = exact or box
+        if layer == pin_layers[net] and overlaps(port, windows[net]) and inside(port, tracks[net]):
+            window = windows[net]
+            x0, y0, x1, y1 = max(port[0], window[0]), max(port[1], window[1]), min(port[2], window[2]), min(port[3], window[3])
+            ports.setdefault(net, []).append((max(x0, 0.0), max(y0, 0.0), min(x1, width), min(y1, height)))
+            pieces = subtract(box, window)
+            shapes[layer].extend(pieces)
+            return
         pieces = subtract(box, windows[net])
     shapes[layer].extend(pieces)
 
@@ -126,7 +156,9 @@ for section in ("SPECIALNETS", "NETS"):
                 keep(layer, (x + a, y + b, x + c, y + e), net)
             if len(coordinates) >= 2:
                 (x0, y0), (x1, y1) = coordinates[0], coordinates[-1]
-                keep(layer, (min(x0, x1) - half, min(y0, y1) - half, max(x0, x1) + half, max(y0, y1) + half), net)
+                real = int(wire_width) / units / 2 if wire_width and wire_width != "0" else drawn.get(layer, 0.0) / 2
+                keep(layer, (min(x0, x1) - half, min(y0, y1) - half, max(x0, x1) + half, max(y0, y1) + half), net,
+                     (min(x0, x1) - real, min(y0, y1) - real, max(x0, x1) + real, max(y0, y1) + real))
             if via:
                 if via not in defined:
                     raise SystemExit(f"abstract_pins: via {via} has no definition")
@@ -157,7 +189,18 @@ for line in lef[start:end].split("\n")[1:]:
         continue
     lines.append(line)
 
+abstract = lef[:start] + "  OBS\n" + "\n".join(lines).rstrip() + "\n" + lef[end:]
+
+# PIN PORTS
+for name, boxes in ports.items():
+    found = re.search(r"(PIN " + re.escape(name) + r"\s+DIRECTION \S+ ;\s+USE SIGNAL ;\s+PORT\s+LAYER \S+ ;\s*RECT[^;]*;)", abstract)
+    if not found:
+        raise SystemExit(f"abstract_pins: no port of pin {name}")
+    extra = "".join(f"\n        RECT  {x0:.4f} {y0:.4f} {x1:.4f} {y1:.4f} ;" for x0, y0, x1, y1 in boxes)
+    abstract = abstract[:found.end()] + extra + abstract[found.end():]
+
 with open(arguments.out, "w") as stream:
-    stream.write(lef[:start] + "  OBS\n" + "\n".join(lines).rstrip() + "\n" + lef[end:])
+    stream.write(abstract)
 print(f"abstract_pins: edges {' '.join(sorted(strips))}, " +
-      ", ".join(f"{layer} {len(shapes[layer])} block shapes" for layer in LAYERS))
+      ", ".join(f"{layer} {len(shapes[layer])} block shapes" for layer in LAYERS) +
+      f", {sum(len(boxes) for boxes in ports.values())} port shapes on {len(ports)} pins")

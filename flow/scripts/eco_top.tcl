@@ -137,10 +137,13 @@ foreach inst [$block getInsts] {
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 
 # COMPRESSOR BOUNDARY
-# The plan keeps 15 ps of hold on every path out of a compressor, and flat
-# timing read one such path at 11.2 ps after this session had repaired it to
-# 15 ps through the compressor's view. The top's registers that capture
-# compressor outputs get 10 ps more hold uncertainty for the repair only.
+# The plan keeps 15 ps of hold on every path out of a compressor. The
+# compressor's fast view has one delay per output arc, the late one without
+# derate, and the top derates it by 0.95 for hold; the partition's own early
+# analysis gives 6 to 16 ps less on its 149 outputs. With 10 ps of extra
+# margin here, flat timing still read 13.9 ps on two such paths. The top's
+# registers that capture compressor outputs get 20 ps more hold uncertainty
+# for the repair only; those paths have over 400 ps of setup slack.
 set pending {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] == "dcmp_compressor" } {
@@ -179,7 +182,7 @@ while { [llength $pending] > 0 } {
     }
   }
 }
-set_clock_uncertainty -hold [expr { 10 + 10 }] [lsort -unique $boundary_clock_pins]
+set_clock_uncertainty -hold [expr { 10 + 20 }] [lsort -unique $boundary_clock_pins]
 utl::info FLW 988 "eco: [llength [lsort -unique $boundary_clock_pins]] registers capture compressor outputs"
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 25 -verbose
 dcmp_eco_summary repaired
