@@ -184,6 +184,10 @@ while { [llength $pending] > 0 } {
 }
 set_clock_uncertainty -hold [expr { 10 + 20 }] [lsort -unique $boundary_clock_pins]
 utl::info FLW 988 "eco: [llength [lsort -unique $boundary_clock_pins]] registers capture compressor outputs"
+# The base run's last setup repair was at global routing, and the session
+# reads up to 7 ps of setup misses on the extracted routes: those are
+# repaired first, then hold, which must leave 25 ps of setup slack.
+repair_timing -setup -setup_margin 5 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 25 -verbose
 dcmp_eco_summary repaired
 
@@ -239,6 +243,19 @@ utl::info FLW 985 "eco: [llength $removed_cells] clock delay buffers removed, $r
 global_route -end_incremental
 
 # ROUTING
+# The whole design is routed again on the kept global routes. An incremental
+# routing of the 1,021 changed nets stopped in its third iteration on a pin
+# of an untouched net with no new cell near it,
+# u_apb_regs/event_ack$_SDFFE_PP0P_/SI (DRT-1231: no access point), and a
+# second detailed_route in the same session then stalled at 202 violations.
+set destroyed 0
+foreach net [$block getNets] {
+  if { [$net getSigType] ni {POWER GROUND} && [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+utl::info FLW 989 "eco: $destroyed nets to route on their global routes"
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
   -droute_end_iter 64 -verbose 1
 filler_placement $::env(FILL_CELLS)
