@@ -28,10 +28,10 @@ Deliverables
      - scan chain list, flops in order from ``scan_in`` to ``scan_out``
      - all
    * - ``<level>.lef``
-     - abstract with pins and blockages on M1 to M6
+     - abstract with pins and blockages on M1 to M6; each pin's port carries the partition's own wire on the pin's track within 0.1 um of the pin, so that a router above sees where the line continues
      - partitions
    * - ``<level>_slow.lib``, ``<level>_fast.lib``, ``<level>_typical.lib``
-     - timing views at SS, FF and TT
+     - timing views at SS, FF and TT, one corner a session; each output arc carries one delay, the late one, so a user's early derate reads hold out of a partition 6 to 16 ps optimistic (compressor, FF): keep that margin at the boundary
      - partitions
 
 Each timing view is written in a session of its own with only its corner loaded, from the routed database with its parasitics, because a session with several corners writes the slow clock-to-output into the fast view as well. The inputs are driven ideally when the views are written, since ``write_timing_model`` would otherwise add the SDC's driving cell to every arc and the top already times its own drivers. The views keep their clock tree path arcs, from which the top balances its tree. Every figure that passes through the SRAM is an estimate, because the kit gives ``fakeram_256x128`` a typical view only.
@@ -102,7 +102,7 @@ Each partition has one clock pin, ``clk``, and builds its own tree. The mean arr
 
 The compressor's tree is longer than the stream partition's because its dictionary bank and lanes sit behind clock gates with more than 2,000 registers on one gate.
 
-The top balances every partition's registers against its own mean arrival, by delay buffers at the root of its register tree and in front of each partition's clock pin, set at the tree stage and trimmed on the routed parasitics by the ECO stage (``runs/eco-top.rst``). On the routed top the partitions' registers run as follows against the top's (``make check-clock-insertion``, bound 30 ps):
+The top balances every partition's registers against its own mean arrival, by delay buffers at the root of its register tree and in front of each partition's clock pin, set at the tree stage and trimmed on the routed parasitics by the ECO stage (``runs/eco-top.rst``). On the routed top of commit 0001d69 the partitions' registers run as follows against the top's (``make check-clock-insertion``, bound 30 ps):
 
 .. list-table::
    :header-rows: 1
@@ -111,20 +111,20 @@ The top balances every partition's registers against its own mean arrival, by de
      - SS (ps)
      - FF (ps)
    * - ``u_compressor_0``
-     - +8.8
-     - -3.9
+     - +10.1
+     - +3.5
    * - ``u_compressor_1``
-     - +8.7
-     - -10.3
+     - +2.9
+     - -13.1
    * - ``u_compressor_2``
-     - +15.3
-     - -0.5
+     - +10.7
+     - -6.1
    * - ``u_compressor_3``
-     - +23.1
-     - +10.9
+     - +12.6
+     - -1.7
    * - ``u_stream``
-     - +14.3
-     - +0.1
+     - +14.2
+     - -3.8
 
 A revision B compressor must match the figures above within 10 ps at SS and at FF.
 

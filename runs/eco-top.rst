@@ -100,3 +100,22 @@ The top was rebuilt from synthesis on the stream partition's new views (stub-onl
 Its full ``signoff run`` (``runs/signoff/dcmp.txt`` as of that commit's record, 50 minutes of ``drc``) ended SIGNOFF OPEN with 28 checks passed, ``levels`` among them; setup +3.1 ps at SS, hold +15.0 ps at FF, power 190.4 mW at TT. Only ``routing`` was open, on the one marker.
 
 ``make check-flat-timing`` on it: every path met (setup +9.6 ps, hold +6.5 ps), and hold out of ``u_compressor_1`` rose to 16.3 ps, but two paths out of ``u_compressor_2`` read 13.9 ps (``collect_data[26]`` to ``u_spine_collect/lane_data_q[2][26]``, no hold buffer on it), so the check failed on the plan's 15 ps. That path has no buffer because the ECO read it above its 25 ps. The cause is in the compressor's fast view: a scratch session on the compressor's routed database at FF, with one corner loaded, timed each of its 149 outputs from ``clk``. The view's arc for ``collect_data[26]`` (about 250 ps at the load it sees) equals the late arrival without derate (249.3 ps), while the early arrival with the partition's 0.95 derate is 229.8 ps; the top derates the view's single arc by 0.95 for hold, 236.8 ps, so it reads that output 7 ps late. Over the 149 outputs the difference is 5.8 to 15.8 ps (median 7.1), and the parasitics of sign-off's FF extraction add the rest of the 11 ps seen. The ECO's extra margin at those registers is raised from 10 to 20 ps.
+
+Clipped ports and the ECO with full routing (commits bb8cfcb and 0001d69)
+--------------------------------------------------------------------------
+
+The port clipped to the pin's window went into the abstract script (``flow/scripts/abstract_pins.py``): each port now holds the pin's stub and the partition's own wires on the pin's track within 0.1 um of it (357 port shapes on 287 compressor pins, 807 on 625 stream pins). The top was rebuilt on those views from synthesis in a second checkout of the same content on four threads: macro placement passed, global routing had no overflow (M2 24.7%, M3 9.2%, M4 16.5% used), and detailed routing ended with no violation after five iterations (55 minutes). The partitions' views were then regenerated in this checkout and were byte-identical to the second checkout's, so the top's build was carried over.
+
+The ECO stage on it, with the extra hold margin at compressor outputs raised to 20 ps, ran twice:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Result
+   * - incremental routing of the changed nets
+     - 25 slew buffers, 1,053 hold buffers on 875 endpoints, 1,021 nets to route; detailed routing stopped in its third iteration with DRT-1231 on ``u_apb_regs/event_ack$_SDFFE_PP0P_/SI``, a pin of an untouched net with no new cell near it (a scratch session that stopped after legalization put no new cell near it, and the fully routed database gives the pin a preferred access point). A second ``detailed_route`` in the same session on all nets stalled at 202 violations and was discarded
+   * - setup repair ahead of hold repair, then every signal net routed again on the kept global routes
+     - session setup -6.3 ps and hold -7.6 ps at its start, +7.2 ps and 15.0 ps after repair (4 cells resized for setup); SLVT delay buffers before ``u_compressor_0`` and ``u_compressor_2``, one delay buffer out before ``u_compressor_1``; largest legalization move 29.1 um; 27,004 nets routed in 20.7 minutes on twelve threads to no violation; wire 295,284 um, 251,975 vias
+
+The sign-off of that database (below) failed ``electrical`` on one pin. A buffer that the ECO's slew repair inserted (``wire9769``, BUFx2) drives a 114 um route with 31.9 fF of wire to ``g_spine_deal[3].u_spine_deal/_718_/A2``, where the slew is 363 ps at SS against the limit of 320: the ECO session reads new nets without parasitics. In a scratch session on the routed ECO's extraction, a BUFx6f there gave 281 ps and a BUFx4 301 ps; an SLVT BUFx2 gave 343 ps. A second session that repairs slew on the ECO's own extraction (8 buffers on 8 nets, 16 nets to route) stopped in incremental routing with DRT-1231 on the same pin, ``u_apb_regs/event_ack$_SDFFE_PP0P_/SI``, after 18 minutes, so it is not part of the flow; the miss is pending. A repair of the slew ahead of the full routing, on placement estimates of the new nets, is the next step.

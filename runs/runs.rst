@@ -156,6 +156,26 @@ One row for each run that decided something. WNS and TNS are setup at SS after t
      - 0 routing violations, DRC passed
      - 4,227 um2 of cells
      - stream-arrays
+   * - top rebuilt on the array-mapped stream (stub ports)
+     - dcmp
+     - GDS, full sign-off, SIGNOFF OPEN
+     - +3.1 (sign-off)
+     - 0
+     - +15.0 ps (sign-off, FF)
+     - 0
+     - 1 end-of-line marker
+     - 442 hold and 32 slew buffers
+     - eco-top
+   * - top on clipped ports, ECO routed in full
+     - dcmp
+     - GDS, full sign-off
+     - see runs/signoff/dcmp.txt
+     - 0
+     - see runs/signoff/dcmp.txt
+     - 0
+     - 0 routing violations
+     - 1,053 hold and 25 slew buffers
+     - eco-top
    * - revision A netlist in revision B outline
      - dcmp_compressor
      - detailed placement
