@@ -119,3 +119,26 @@ The ECO stage on it, with the extra hold margin at compressor outputs raised to 
      - session setup -6.3 ps and hold -7.6 ps at its start, +7.2 ps and 15.0 ps after repair (4 cells resized for setup); SLVT delay buffers before ``u_compressor_0`` and ``u_compressor_2``, one delay buffer out before ``u_compressor_1``; largest legalization move 29.1 um; 27,004 nets routed in 20.7 minutes on twelve threads to no violation; wire 295,284 um, 251,975 vias
 
 The sign-off of that database (below) failed ``electrical`` on one pin. A buffer that the ECO's slew repair inserted (``wire9769``, BUFx2) drives a 114 um route with 31.9 fF of wire to ``g_spine_deal[3].u_spine_deal/_718_/A2``, where the slew is 363 ps at SS against the limit of 320: the ECO session reads new nets without parasitics. In a scratch session on the routed ECO's extraction, a BUFx6f there gave 281 ps and a BUFx4 301 ps; an SLVT BUFx2 gave 343 ps. A second session that repairs slew on the ECO's own extraction (8 buffers on 8 nets, 16 nets to route) stopped in incremental routing with DRT-1231 on the same pin, ``u_apb_regs/event_ack$_SDFFE_PP0P_/SI``, after 18 minutes, so it is not part of the flow; the miss is pending. A repair of the slew ahead of the full routing, on placement estimates of the new nets, is the next step.
+
+Sign-off of the top on clipped ports (commit 0001d69)
+------------------------------------------------------
+
+The full ``signoff run`` of that database (``runs/signoff/dcmp.txt``, recorded in ``runs/signoff.csv``; 37 minutes of ``drc`` on twelve jobs) ended SIGNOFF OPEN: 28 checks passed, among them ``routing`` (no marker left, so its pending row was removed), ``slack`` (setup +18.6 ps at SS, hold +14.2 ps at FF), ``lvs``, ``drc`` (188 windows), ``ir`` and ``levels``. Open is ``electrical``, on the one pin described above. Power 190.4 mW at TT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``check-clock-insertion``
+     - PASS, boundary skew +2.9 to +14.2 ps at SS and -13.1 to +3.5 ps at FF (bound 30 ps); both partitions within 0.1 ps of their interface figures
+   * - ``check-scan-shift``, ``check-xprop``
+     - PASS, 38 chains on the ECO's netlist
+   * - ``check-ir-split``
+     - PASS, VDD 1.96% at the top plus 0.82% in the compressor, 2.77% of 3%
+   * - ``check-utilization``, ``check-slvt``, ``check-channels``
+     - PASS (top SLVT 0.2%, widest channel 9.72 um)
+   * - ``check-flat-timing``
+     - FAIL: setup -7.6 ps at SS in ``func`` (TNS -12.0 ps), from ``scan_in[12]`` to scan inputs of ``u_compressor_3`` (``u_dictionary/entry[1][294]`` the worst); hold +6.5 ps; every compressor boundary at least 19.9 ps (``u_compressor_2`` out of, the lowest), so the plan's 15 ps is met
+
+The setup miss runs through ``wire9779``, another buffer that the ECO's slew repair inserted, whose output slew is 120.7 ps at SS on its new route, and then through two hold buffers inside the compressor on its scan input. The top's own run, which reads the compressor through its view, passes the same path. Both this miss and the slew miss come from the ECO reading new nets without parasitics.

@@ -168,12 +168,12 @@ One row for each run that decided something. WNS and TNS are setup at SS after t
      - eco-top
    * - top on clipped ports, ECO routed in full
      - dcmp
-     - GDS, full sign-off
-     - see runs/signoff/dcmp.txt
+     - GDS, full sign-off, SIGNOFF OPEN
+     - +18.6 (sign-off)
      - 0
-     - see runs/signoff/dcmp.txt
+     - +14.2 ps (sign-off, FF)
      - 0
-     - 0 routing violations
+     - 0 routing violations, DRC passed
      - 1,053 hold and 25 slew buffers
      - eco-top
    * - revision A netlist in revision B outline
