@@ -50,7 +50,7 @@ The survivors that remain, with why the bench does not see them:
 * ``lane_active`` stuck at 1: the lane's clock gate stays open, which costs power and changes no output. The proof that would replace it did not finish on this design.
 * ``start_pointer`` in ``dcmp_lane_control`` (two mutants, one at each level, both of which toggle the pointer in every cycle in which no block starts). The backpressure run now stalls the output with every lane full for 1, 2, 5, 64, 255, 256, 1,023 and 1,024 cycles, and neither mutant is caught. From the RTL we do not expect a port test to catch them. A lane's buffers fill in strict alternation, and the newer of two filled buffers can only become ready to start after the older block's output queue has been freed, by which time the older block has started. The mutated pointer therefore starts the same buffer as the correct one, at most one cycle later, and the interface specification fixes no latency that would show that cycle.
 * In the stream partition's draw: the CRC's clock-gate enable with its reset term inverted and the funnel's output gate stuck open (power only), and bit 0 of the collector's word-credit count stuck at 0. With that bit stuck the collector issues no credit while exactly one word slot is free, so it uses 15 of its 16 slots. After an output stall a payload word can then arrive a cycle later. Every run still passes with it, and the number of blocks taken in behind each stall of ``+test=backpressure`` stays the same (16 and 20). The interface specification gives no output timing or holding capacity that depends on the sixteenth slot.
-* In the compressor's draw: the reset of the tuple reader's ``tuple_first`` lost, and bit 5 of its word address's reset value inverted. Not analysed yet.
+* In the compressor's draw: the reset of the tuple reader's ``tuple_first`` lost, and bit 5 of its word address's reset value inverted. From the RTL we expect neither to be visible at any port, and no proof was run. The compressor's clock runs while it is in reset, and its reset lasts as long as ``rst_n`` is low (at least 64 cycles, the interface specification, Resets). Without its reset ``tuple_first`` takes ``word_valid`` and the word flags for one more cycle, and from the second cycle of reset on ``word_valid`` is 0, so the flag is 0 at release as in the correct design. The word address leaves reset with the reader idle, is not used while the reader is idle (no read request is issued), and is loaded with 0 when the next block starts, so its reset value is never read.
 
 The header queue's occupancy with a reserve and a pop in one cycle is now caught, in ``+test=backpressure``. The run deals 48 small blocks, each of which starts one cycle later against the block four places before it, so that a reservation meets that block's header pop in one cycle at least once. It then stalls the output behind 24 more small blocks until the header queue is full. With the mutant the occupancy reads one short, a seventeenth block is dealt, and its header entry overwrites the oldest one::
 
