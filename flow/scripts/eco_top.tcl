@@ -130,11 +130,24 @@ foreach inst [$block getInsts] {
 # Detailed routing put the scan enable tree of the output buffer on resistive
 # wires that global routing had not foreseen, so its slew is repaired on the
 # extracted parasitics. Hold is repaired with the flow's margin, since the
-# routed clock arrivals moved the input ports' hold checks. New nets have no
-# parasitics in this session, and a first round read a port path 20 ps
-# better than sign-off did after its hold buffer (m_axis_tready), so hold
-# buffers must leave 25 ps of setup slack here.
+# routed clock arrivals moved the input ports' hold checks. A round that
+# read new nets without parasitics read a port path 20 ps better than
+# sign-off did after its hold buffer (m_axis_tready); new nets now carry a
+# placement estimate, and hold buffers still leave 25 ps of setup slack.
+# The first slew pass reads the nets that it creates only once they exist,
+# so a second pass checks them on their estimates.
+# From here on, each net that a repair creates or changes gets a placement
+# estimate, while the others keep their extraction. Without it new nets had
+# no parasitics at all: a slew buffer then drove 114 um of new route at
+# 363 ps against the limit of 320, and another slowed a scan input path
+# 7.6 ps past its budget in flat timing. The source is set after the clock
+# edits above: set before them, the repair stopped on their nets
+# (EST-0104, inconsistent parasitics state).
+est::set_parasitics_src placement
 repair_design -slew_margin 10 -cap_margin 10 -verbose
+dcmp_eco_summary slew
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+dcmp_eco_summary "slew again"
 
 # COMPRESSOR BOUNDARY
 # The plan keeps 15 ps of hold on every path out of a compressor. The
