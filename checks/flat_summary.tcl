@@ -28,6 +28,7 @@ set unloaded {}
 set sources {}
 set parasitics {}
 set clocks {}
+set transition {}
 set estimate 0
 foreach session $sessions {
   set file $out_dir/$session/results.tcl
@@ -60,6 +61,9 @@ foreach session $sessions {
       }
       annotation {
         dict set unloaded $session [lindex $values 2]
+      }
+      transition {
+        dict set transition $session $values
       }
       slack {
         lassign $values check wns tns
@@ -142,6 +146,26 @@ dict for {session checks} $slack {
   }
 }
 line "Slack in ps, over the whole flat design."
+line ""
+
+# TRANSITIONS
+line [format "%-12s %10s %16s" session "pins over" "worst slack"]
+foreach session $sessions {
+  if {![dict exists $slack $session]} {
+    continue
+  }
+  if {![dict exists $transition $session]} {
+    fail "session $session gave no transition figures"
+    continue
+  }
+  lassign [dict get $transition $session] pins_over transition_slack
+  line [format "%-12s %10s %16s" $session $pins_over [shown $transition_slack]]
+  if {$pins_over > 0} {
+    fail "$pins_over pins over their transition limit in $session, the worst by\
+      [shown [expr {-$transition_slack}]] ps (see $session/transitions.txt)"
+  }
+}
+line "Transition against the kit's limits at every pin, in ps, the partitions' own cells included."
 line ""
 
 # BOUNDARIES

@@ -256,6 +256,13 @@ foreach {check side} {setup max hold min} {
     -digits 1 >> $paths_file
 }
 
+# TRANSITIONS
+# A partition's views carry no transition limit at its pins, so the
+# transition that the top drives into a partition is judged only here, at
+# the first cells inside it.
+result transition [sta::max_slew_violation_count] [format %.4f [sta::max_slew_check_slack]]
+report_check_types -max_slew -violators -digits 1 > $out_dir/transitions.txt
+
 # PARTITION BOUNDARIES
 # Worst setup and hold path between registers through the data pins of each
 # partition copy, into it and out of it, and the endpoints under the margin,
