@@ -36,6 +36,8 @@ Deliverables
 
 Each timing view is written in a session of its own with only its corner loaded, from the routed database with its parasitics, because a session with several corners writes the slow clock-to-output into the fast view as well. The inputs are driven ideally when the views are written, since ``write_timing_model`` would otherwise add the SDC's driving cell to every arc and the top already times its own drivers. The views keep their clock tree path arcs, from which the top balances its tree. Every figure that passes through the SRAM is an estimate, because the kit gives ``fakeram_256x128`` a typical view only.
 
+The views carry no transition limit on their inputs, and their setup and hold arcs hold one value each, taken with an ideal input transition. Each partition was signed off with a BUFx4 driving every input, so the level above must hold the transition at a partition's inputs near that, and the top holds it to 100 ps at SS (the ECO stage, ``runs/eco-top.rst``). A slower input is not seen by the top's sign-off: on one routed top, 626 ps at a compressor scan input reached a hold buffer inside the compressor, over the kit's 320 ps, and the view read the scan input's setup 60 ps better than flat timing did. ``make check-flat-timing`` judges every pin's transition, the partitions' own cells included.
+
 Outlines
 --------
 

@@ -144,6 +144,53 @@ foreach inst [$block getInsts] {
 # edits above: set before them, the repair stopped on their nets
 # (EST-0104, inconsistent parasitics state).
 est::set_parasitics_src placement
+
+# PARTITION INPUTS
+# Each partition was signed off with a BUFx4 driving its inputs, and its
+# views carry no transition limit, so neither the flow nor sign-off at the
+# top sees the transition at a partition pin. Routed, the top reached
+# 620 ps at a compressor's scan input. An input over 100 ps at the slow
+# corner gets a BUFx4 just outside the partition's edge in front of its
+# pin, and the slew repair below then takes care of the wire before it.
+sta::worst_slack_cmd max
+set partition_input_limit 100
+set partition_input_buffers 0
+set micron [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  if { ![$inst isBlock] || [string match fakeram_* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set outline [$inst getBBox]
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==input"] {
+    set name [get_full_name $pin]
+    set iterm [$block findITerm $name]
+    if { [[$iterm getMTerm] getName] in {clk pclk} || [$iterm getNet] == "NULL" } {
+      continue
+    }
+    set slew [expr { max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) }]
+    if { $slew <= $partition_input_limit } {
+      continue
+    }
+    set shape [$iterm getBBox]
+    set x [expr { ([$shape xMin] + [$shape xMax]) / 2 }]
+    set y [expr { ([$shape yMin] + [$shape yMax]) / 2 }]
+    set gaps [list [expr { $x - [$outline xMin] }] [expr { [$outline xMax] - $x }] \
+      [expr { $y - [$outline yMin] }] [expr { [$outline yMax] - $y }]]
+    set edge [lsearch $gaps [tcl::mathfunc::min {*}$gaps]]
+    set offset [expr { 1.5 * $micron }]
+    switch $edge {
+      0 { set x [expr { [$outline xMin] - $offset }] }
+      1 { set x [expr { [$outline xMax] + $offset }] }
+      2 { set y [expr { [$outline yMin] - $offset }] }
+      3 { set y [expr { [$outline yMax] + $offset }] }
+    }
+    insert_buffer -load_pins $pin -buffer_cell BUFx4_ASAP7_75t_L -buffer_name partition_input \
+      -location [list [expr { double($x) / $micron }] [expr { double($y) / $micron }]]
+    incr partition_input_buffers
+  }
+}
+utl::info FLW 990 "eco: $partition_input_buffers partition inputs over $partition_input_limit ps buffered"
+
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 dcmp_eco_summary slew
 repair_design -slew_margin 10 -cap_margin 10 -verbose
@@ -197,10 +244,29 @@ while { [llength $pending] > 0 } {
 }
 set_clock_uncertainty -hold [expr { 10 + 20 }] [lsort -unique $boundary_clock_pins]
 utl::info FLW 988 "eco: [llength [lsort -unique $boundary_clock_pins]] registers capture compressor outputs"
+
+# PARTITION SCAN INPUTS
+# Flat timing read the path from scan_in[12] into a compressor's scan input
+# 60 ps worse than the views did, since a view's setup arc at that pin
+# holds one value, taken with an ideal input transition, ahead of the
+# partition's own hold buffers. The partitions' clock pins get 70 ps more
+# setup uncertainty for the repair only. Every other path into a
+# partition has over 400 ps of setup slack in flat timing.
+set partition_clock_pins {}
+foreach inst [$block getInsts] {
+  if { [$inst isBlock] && ![string match fakeram_* [[$inst getMaster] getName]] } {
+    lappend partition_clock_pins [get_pins [$inst getName]/clk]
+  }
+}
+set_clock_uncertainty -setup [expr { 30 + 70 }] $partition_clock_pins
+
 # The base run's last setup repair was at global routing, and the session
 # reads up to 7 ps of setup misses on the extracted routes: those are
 # repaired first, then hold, which must leave 25 ps of setup slack.
-repair_timing -setup -setup_margin 5 -verbose
+# Buffer removal is left out: it merges the routes of two nets, and with a
+# net that this session created, incremental global routing stopped on it
+# (GRT-0703, no segment connects to the pin position).
+repair_timing -setup -setup_margin 5 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 25 -verbose
 dcmp_eco_summary repaired
 
