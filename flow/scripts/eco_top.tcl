@@ -8,6 +8,19 @@ set_propagated_clock [all_clocks]
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(DCMP_ECO_START)/6_final.spef
 }
+
+# PORT BUDGETS
+# The budgets count from the register nearest the mean clock arrival, which
+# the base run chose before its tree was routed. The constraints are read
+# again on the extraction, as sign-off reads them, and the extraction once
+# more, because a load set after it is timed wrongly until it is read
+# again. With the base run's choice the session read scan_out[13] at least 27 ps
+# better than sign-off did, and a scan input's hold 5 ps better.
+set ::clock_tree_built 1
+source $::env(DCMP_FLOW_SDC)
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(DCMP_ECO_START)/6_final.spef
+}
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 if { [env_var_exists_and_non_empty FASTROUTE_TCL] } {
@@ -191,9 +204,12 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 990 "eco: $partition_input_buffers partition inputs over $partition_input_limit ps buffered"
 
-repair_design -slew_margin 10 -cap_margin 10 -verbose
+# A placement estimate read a new net's transition over 10% low against
+# its routed extraction (partition_input9903/A, 324.8 ps at sign-off after
+# a repair with a 10% margin), so the repair keeps 25%.
+repair_design -slew_margin 25 -cap_margin 10 -verbose
 dcmp_eco_summary slew
-repair_design -slew_margin 10 -cap_margin 10 -verbose
+repair_design -slew_margin 25 -cap_margin 10 -verbose
 dcmp_eco_summary "slew again"
 
 # COMPRESSOR BOUNDARY
@@ -262,11 +278,12 @@ set_clock_uncertainty -setup [expr { 30 + 70 }] $partition_clock_pins
 
 # The base run's last setup repair was at global routing, and the session
 # reads up to 7 ps of setup misses on the extracted routes: those are
-# repaired first, then hold, which must leave 25 ps of setup slack.
+# repaired first with 10 ps to spare, then hold, which must leave 25 ps of
+# setup slack. A repair to 5 ps left scan_out[13] at -0.4 ps at sign-off.
 # Buffer removal is left out: it merges the routes of two nets, and with a
 # net that this session created, incremental global routing stopped on it
 # (GRT-0703, no segment connects to the pin position).
-repair_timing -setup -setup_margin 5 -skip_buffer_removal -verbose
+repair_timing -setup -setup_margin 10 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 25 -verbose
 dcmp_eco_summary repaired
 
