@@ -104,7 +104,7 @@ Each partition has one clock pin, ``clk``, and builds its own tree. The mean arr
 
 The compressor's tree is longer than the stream partition's because its dictionary bank and lanes sit behind clock gates with more than 2,000 registers on one gate.
 
-The top balances every partition's registers against its own mean arrival, by delay buffers at the root of its register tree and in front of each partition's clock pin, set at the tree stage and trimmed on the routed parasitics by the ECO stage (``runs/eco-top.rst``). On the routed top of commit 0001d69 the partitions' registers run as follows against the top's (``make check-clock-insertion``, bound 30 ps):
+The top balances every partition's registers against its own mean arrival, by delay buffers at the root of its register tree and in front of each partition's clock pin, set at the tree stage and trimmed on the routed parasitics by the ECO stage (``runs/eco-top.rst``). On the routed top of commit b2287e0 the partitions' registers run as follows against the top's (``make check-clock-insertion``, bound 30 ps). The ECO stage routes the clock nets again with every other signal net, and these figures moved by up to 10 ps between the ECO round of commit 0001d69 and this one:
 
 .. list-table::
    :header-rows: 1
@@ -113,20 +113,20 @@ The top balances every partition's registers against its own mean arrival, by de
      - SS (ps)
      - FF (ps)
    * - ``u_compressor_0``
-     - +10.1
-     - +3.5
+     - +7.0
+     - +0.7
    * - ``u_compressor_1``
-     - +2.9
-     - -13.1
+     - +0.4
+     - -15.3
    * - ``u_compressor_2``
-     - +10.7
-     - -6.1
+     - +12.7
+     - -4.8
    * - ``u_compressor_3``
-     - +12.6
-     - -1.7
+     - +18.7
+     - +3.3
    * - ``u_stream``
-     - +14.2
-     - -3.8
+     - +23.7
+     - +3.9
 
 A revision B compressor must match the figures above within 10 ps at SS and at FF.
 

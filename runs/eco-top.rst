@@ -142,3 +142,60 @@ The full ``signoff run`` of that database (``runs/signoff/dcmp.txt``, recorded i
      - FAIL: setup -7.6 ps at SS in ``func`` (TNS -12.0 ps), from ``scan_in[12]`` to scan inputs of ``u_compressor_3`` (``u_dictionary/entry[1][294]`` the worst); hold +6.5 ps; every compressor boundary at least 19.9 ps (``u_compressor_2`` out of, the lowest), so the plan's 15 ps is met
 
 The setup miss runs through ``wire9779``, another buffer that the ECO's slew repair inserted, whose output slew is 120.7 ps at SS on its new route, and then through two hold buffers inside the compressor on its scan input. The top's own run, which reads the compressor through its view, passes the same path. Both this miss and the slew miss come from the ECO reading new nets without parasitics.
+
+Parasitics of new nets and partition input transitions (commits fdd4b1f to the ECO of this record)
+---------------------------------------------------------------------------------------------------
+
+The ECO session read every net that a repair created without parasitics, so its slew repair could buffer a long route into a miss. From commit fdd4b1f each net that a repair creates or changes gets a placement estimate, while the others keep the base run's extraction (``est::set_parasitics_src placement`` once the clock edits are done; set before them, the repair stopped with EST-0104 on their nets). The first ECO of that kind left no slew violation in its session, needed 345 hold buffers on 877 endpoints instead of 1,053 and routed 27,043 nets to no violation in 20.3 minutes on twelve threads. Its sign-off passed every check but one: ``electrical`` failed only because the pending row for the old slew pin had nothing left under it. Setup was +2.2 ps at SS on ``scan_out[13]``, hold +9.5 ps at FF on ``scan_in[22]``.
+
+Flat timing of that database still missed setup by 2.8 ps on ``scan_in[12]`` into ``u_compressor_3``, and its new transition check failed on three pins inside ``u_compressor_2``::
+
+    Pin                                   Limit   Slew  Slack
+    u_compressor_2/hold5619/A             320.0  626.2 -306.2 (VIOLATED)
+    u_compressor_2/hold5225/A             320.0  480.2 -160.2 (VIOLATED)
+    u_compressor_2/hold5272/A             320.0  433.7 -113.7 (VIOLATED)
+
+These are the compressor's own hold buffers behind its scan inputs, fed from the top over long routes. The partitions' views carry no transition limit on their inputs, so neither the top's flow nor its sign-off sees them, and the views' setup arcs, taken with an ideal input transition, read the ``scan_in[12]`` path with 57.2 ps of slack where flat timing reads -2.8 ps. Of the partitions' 892 data inputs, 193 were over 100 ps at SS on that database. The ECO stage now puts a BUFx4 (the driver that each partition was signed off with) 1.5 um outside the partition's edge in front of each input over 100 ps, and gives the partitions' clock pins 70 ps more setup uncertainty for its repair, so that scan inputs keep what the views overstate.
+
+The first round with those changes (commit 34ada9b) buffered 192 inputs and routed to no violation, and its flat timing met setup (+6.9 ps) with every compressor boundary at least 21.3 ps. Its sign-off missed setup by 0.4 ps on ``scan_out[13]`` and slew on two pins by up to 4.8 ps (``partition_input9903/A`` at 324.8 ps, a new net that the placement estimate had read more than 10% low). Two causes were found and fixed for the next round:
+
+* The port budgets count from the register nearest the mean clock arrival, and the ECO session used the base run's choice, made before the tree was routed. The session read ``scan_out[13]`` at least 27 ps better than sign-off did. The ECO now reads the constraints again on the extraction, as sign-off does, which moved its starting setup from -6.3 to -0.8 ps.
+* The slew repair keeps a 25% margin instead of 10% (113 nets repaired instead of 28), and setup is repaired to 10 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO round
+     - Session after repair
+     - Sign-off
+     - Flat timing
+   * - new nets estimated (fdd4b1f)
+     - setup +29.2 ps, hold 15.0 ps, 0 slew violations; 25 slew and 345 hold buffers
+     - OPEN only on the stale pending row; setup +2.2 ps, hold +9.5 ps, 190.4 mW
+     - setup -2.8 ps, hold +4.8 ps; 3 pins over the transition limit inside ``u_compressor_2``
+   * - partition inputs buffered (34ada9b)
+     - setup +9.3 ps with 70 ps extra at the partitions, hold 15.0 ps; 192 input, 28 slew and 345 hold buffers; 0 routing violations after 30.5 minutes of routing beside a sign-off run
+     - FAIL: setup -0.4 ps (``scan_out[13]``), 2 slew pins over by up to 4.8 ps; hold +9.0 ps; ``drc`` passed (60 minutes); 190.4 mW
+     - setup +6.9 ps, hold +2.8 ps (``scan_in[22]``), compressor boundaries at least 21.3 ps; 2 pins over the transition limit by up to 4.8 ps
+
+The round of commit b2287e0 started its session at setup -0.8 ps and hold -2.7 ps on the constraints read again (the base run's choice of reference register had given -6.3 ps). It buffered 192 partition inputs, inserted 128 slew buffers on 113 nets, resized 48 cells and inserted 2 buffers for setup, and 357 hold buffers on 844 endpoints. Setup ended at 3.7 ps in the session, with three endpoints left under the 10 ps target, the worst a path into ``u_compressor_3/scan_en`` that carries the 70 ps of extra uncertainty. The largest legalization move was 28.2 um, and 26,797 nets were routed in 33.9 minutes on eight threads to no violation (wire 296,536 um, 253,248 vias).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check on the round of commit b2287e0
+     - Result
+   * - ``signoff run`` in full (``runs/signoff/dcmp.txt``)
+     - SIGNOFF PASS, 29 checks passed (``drc`` 46 minutes on ten jobs); setup +1.7 ps at SS (``scan_out[12]`` from ``u_compressor_3``), hold +10.2 ps at FF (``scan_in[22]``); power 190.4 mW at TT
+   * - ``check-flat-timing``
+     - PASS: setup +11.3 ps, hold +6.5 ps; no pin over its transition limit (10.4 ps to spare at SS); every compressor boundary at least 19.1 ps (``u_compressor_2`` out of, the lowest)
+   * - ``check-clock-insertion``
+     - PASS, boundary skew +0.4 to +23.7 ps at SS and -15.3 to +3.9 ps at FF (bound 30 ps); both partitions within 0.1 ps of their interface figures
+   * - ``check-scan-shift``, ``check-xprop``
+     - PASS, 38 chains on the ECO's netlist, outputs known and reset flops at their reset values
+   * - ``check-ir-split``
+     - PASS, VDD 1.96% at the top plus 0.82% in the compressor, 2.77% of 3%
+   * - ``check-utilization``, ``check-slvt``, ``check-channels``
+     - PASS (top SLVT 0.3%, widest channel 9.72 um)
+
+The first sign-off of this database was stopped during ``drc``, after every other check had passed but ``electrical``, which failed only on the pending row of the old slew pin, now with nothing under it. The row was removed and the run repeated in full.

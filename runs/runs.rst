@@ -176,6 +176,36 @@ One row for each run that decided something. WNS and TNS are setup at SS after t
      - 0 routing violations, DRC passed
      - 1,053 hold and 25 slew buffers
      - eco-top
+   * - top ECO, new nets estimated
+     - dcmp
+     - GDS, full sign-off, SIGNOFF FAIL on a stale pending row
+     - +2.2 (sign-off)
+     - 0
+     - +9.5 ps (sign-off, FF)
+     - 0
+     - 0 routing violations, DRC passed
+     - 345 hold and 25 slew buffers
+     - eco-top
+   * - top ECO, partition inputs buffered
+     - dcmp
+     - GDS, full sign-off, SIGNOFF FAIL
+     - -0.4 (sign-off)
+     - -0.4
+     - +9.0 ps (sign-off, FF)
+     - 0
+     - 0 routing violations, DRC passed
+     - 192 input, 345 hold and 28 slew buffers
+     - eco-top
+   * - top ECO, constraints read again, 25% slew margin
+     - dcmp
+     - GDS, full sign-off, SIGNOFF PASS
+     - +1.7 (sign-off)
+     - 0
+     - +10.2 ps (sign-off, FF)
+     - 0
+     - 0 routing violations, DRC passed
+     - 192 input, 357 hold and 128 slew buffers
+     - eco-top
    * - revision A netlist in revision B outline
      - dcmp_compressor
      - detailed placement

@@ -1,19 +1,19 @@
 name,figure,value
 dcmp,bench_cycles_per_block,256
 dcmp,bench_lane_cycles_per_block,1024
-dcmp,cell_area_um2,3748.04
+dcmp,cell_area_um2,3791.19
 dcmp,core_area_um2,90113.5
 dcmp,die_area_um2,90113.5
 dcmp,excepted_endpoints,348
 dcmp,exceptions,16
-dcmp,hold_slack_ns,0.014184
+dcmp,hold_slack_ns,0.010199
 dcmp,max_delays_ns,1
 dcmp,period_ns,1
-dcmp,power_mw,190.365
-dcmp,setup_slack_ns,0.018607
+dcmp,power_mw,190.443
+dcmp,setup_slack_ns,0.001707
 dcmp,synth_cells,21464
 dcmp,timed_endpoints,21132
-dcmp,wire_length_um,295285
+dcmp,wire_length_um,296537
 dcmp_compressor,bench_cycles_per_block,256
 dcmp_compressor,bench_lane_cycles_per_block,1024
 dcmp_compressor,cell_area_um2,3320.92
