@@ -143,8 +143,8 @@ The full ``signoff run`` of that database (``runs/signoff/dcmp.txt``, recorded i
 
 The setup miss runs through ``wire9779``, another buffer that the ECO's slew repair inserted, whose output slew is 120.7 ps at SS on its new route, and then through two hold buffers inside the compressor on its scan input. The top's own run, which reads the compressor through its view, passes the same path. Both this miss and the slew miss come from the ECO reading new nets without parasitics.
 
-Parasitics of new nets and partition input transitions (commits fdd4b1f to the ECO of this record)
----------------------------------------------------------------------------------------------------
+Parasitics of new nets and partition input transitions (commits fdd4b1f, 34ada9b and b2287e0)
+-----------------------------------------------------------------------------------------------
 
 The ECO session read every net that a repair created without parasitics, so its slew repair could buffer a long route into a miss. From commit fdd4b1f each net that a repair creates or changes gets a placement estimate, while the others keep the base run's extraction (``est::set_parasitics_src placement`` once the clock edits are done; set before them, the repair stopped with EST-0104 on their nets). The first ECO of that kind left no slew violation in its session, needed 345 hold buffers on 877 endpoints instead of 1,053 and routed 27,043 nets to no violation in 20.3 minutes on twelve threads. Its sign-off passed every check but one: ``electrical`` failed only because the pending row for the old slew pin had nothing left under it. Setup was +2.2 ps at SS on ``scan_out[13]``, hold +9.5 ps at FF on ``scan_in[22]``.
 
@@ -198,4 +198,4 @@ The round of commit b2287e0 started its session at setup -0.8 ps and hold -2.7 p
    * - ``check-utilization``, ``check-slvt``, ``check-channels``
      - PASS (top SLVT 0.3%, widest channel 9.72 um)
 
-The first sign-off of this database was stopped during ``drc``, after every other check had passed but ``electrical``, which failed only on the pending row of the old slew pin, now with nothing under it. The row was removed and the run repeated in full.
+The first sign-off of this database was stopped during ``drc``, after every other check had passed but ``electrical``, which failed only on the pending row of the old slew pin, now with nothing under it. The row was removed and the run repeated in full. Flat timing and the checks above read the extraction and netlist of that first run, which came from the same database.
