@@ -3,7 +3,16 @@ SHELL := /bin/bash
 
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK := $(CURDIR)/build/flow
-FLOW_CORES ?= 6
+# THREADS
+# Each level has a pinned thread count, since the router and the placer repeat
+# exactly only at a fixed count. make signoff runs the two partitions side by
+# side (5 + 9 threads), then the top beside the stream's sign-off run (11 + 4).
+# FLOW_CORES on the command line sets every level at once.
+FLOW_CORES ?=
+FLOW_CORES_dcmp_compressor ?= 5
+FLOW_CORES_dcmp_stream ?= 9
+FLOW_CORES_dcmp ?= 11
+flow_cores = $(or $(FLOW_CORES),$(FLOW_CORES_$(1)))
 FLOW_VARIANT ?= base
 
 PARTITIONS := dcmp_compressor dcmp_stream
@@ -20,9 +29,11 @@ include flow/rtl_files.mk
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 SYNTH_DONT_USE := $(DONT_USE) *_ASAP7_75t_SL
 
-orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+# The flow's own targets run one at a time (-j1), whatever make signoff
+# runs beside them, since its do- targets name no order among themselves.
+orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(FLOW_WORK)/$(1) \
-  FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS="$(2)" \
+  FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(call flow_cores,$(1)) DONT_USE_CELLS="$(2)" \
   DCMP_RTL_DIR=$(DCMP_RTL_DIR) DCMP_SDC_DIR=$(DCMP_SDC_DIR)
 results = $(FLOW_WORK)/$(1)/results/asap7/$(1)/$(FLOW_VARIANT)
 
@@ -190,7 +201,11 @@ include ci.mk
 # the sign-off command on each level in full (partitions first, since the
 # top's run asks that its blocks have passed) and then the project's own
 # checks. SIGNOFF_RECORD=--record writes the figures to runs/signoff.csv.
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS ?=
+SIGNOFF_JOBS_dcmp_compressor ?= 3
+SIGNOFF_JOBS_dcmp_stream ?= 4
+SIGNOFF_JOBS_dcmp ?= 14
+signoff_jobs = $(or $(SIGNOFF_JOBS),$(SIGNOFF_JOBS_$(1)))
 SIGNOFF_RECORD ?=
 SIGNOFF_OUT := $(CURDIR)/build/signoff
 PROJECT_CHECKS :=
@@ -204,22 +219,27 @@ gds: $(addprefix final-,$(PARTITIONS)) eco-dcmp
 
 $(addprefix signoff-,$(PARTITIONS)): signoff-%: final-% views-%
 	@mkdir -p $(SIGNOFF_OUT)
-	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/$* \
+	signoff run signoff/$*.toml -j $(call signoff_jobs,$*) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/$* \
 	  2>&1 | tee $(SIGNOFF_OUT)/$*.log
 
 signoff-dcmp: eco-dcmp
 	@mkdir -p $(SIGNOFF_OUT)
-	signoff run signoff/dcmp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/dcmp \
+	signoff run signoff/dcmp.toml -j $(call signoff_jobs,dcmp) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/dcmp \
 	  2>&1 | tee $(SIGNOFF_OUT)/dcmp.log
 
 project-checks: $(PROJECT_CHECKS)
 
 # Every run and check goes ahead after a failure, so that one pass gives the
-# whole state, and the target fails at the end if any of them failed.
+# whole state, and the target fails at the end if any of them failed. The
+# partitions are built and signed off side by side, and the top is built
+# beside their sign-off runs. The project's checks run in a make of their own
+# after the top's sign-off run, so that they find its extraction (the flat
+# timing check chooses its sources as make reads the file).
 signoff:
 	@status=0; \
-	$(MAKE) -k signoff-dcmp_compressor signoff-dcmp_stream || status=1; \
-	$(MAKE) -k signoff-dcmp project-checks || status=1; \
+	$(MAKE) -k -j3 signoff-dcmp_compressor signoff-dcmp_stream eco-dcmp || status=1; \
+	$(MAKE) -k signoff-dcmp || status=1; \
+	$(MAKE) -k project-checks || status=1; \
 	grep -h '^SIGNOFF' $(addprefix $(SIGNOFF_OUT)/,$(addsuffix .log,$(LEVELS))); \
 	exit $$status
 
