@@ -236,3 +236,33 @@ One row for each run that decided something. WNS and TNS are setup at SS after t
      - 0 after the strip obstructions were removed, DRC passed
      - 4,263 um2 of cells
      - route-a
+   * - clean checkout, ``make signoff`` of 9c0cc98
+     - dcmp_compressor
+     - GDS, full sign-off, SIGNOFF PASS
+     - +15.0 (sign-off)
+     - 0
+     - +6.7 ps (sign-off)
+     - 0
+     - 0 routing violations, DRC passed
+     - 3,320.9 um2 of cells, same layout as route-a
+     - make-signoff
+   * - clean checkout, ``make signoff`` of 9c0cc98
+     - dcmp_stream
+     - GDS, full sign-off, SIGNOFF PASS
+     - +42.8 (sign-off)
+     - 0
+     - +12.2 ps (sign-off)
+     - 0
+     - 0 routing violations, DRC passed
+     - 4,227.1 um2 of cells, same layout as stream-arrays
+     - make-signoff
+   * - clean checkout, ``make signoff`` of 9c0cc98
+     - dcmp
+     - GDS, full sign-off, SIGNOFF PASS
+     - +1.7 (sign-off)
+     - 0
+     - +10.2 ps (sign-off, FF)
+     - 0
+     - 0 routing violations, DRC passed
+     - same layout as the last eco-top round
+     - make-signoff
