@@ -16,7 +16,7 @@ This is the first full pass of revision A, closed by an ECO on the routed top. E
 
 The top's run passed every check, `drc` and `lvs` on the merged GDS, `slack`, `electrical`, `ir` and `levels` among them, and the project's own checks pass on it, flat timing across the levels included. The RTL is frozen at commit b1e0d56, with the outline of each level stated in `doc/plan.rst` (RTL freeze and outlines).
 
-Where the figures come from: every figure below, unless its row names another run, comes from `make signoff` on a clean clone of commit 9c0cc98 with an empty build folder (`runs/make-signoff.rst`). It rebuilt every level from RTL in 3 hours 44 minutes, and its netlists, DEF and views are byte for byte those of the builds first signed off at commits 120802a (compressor), 25e697a (stream partition) and b2287e0 (top ECO, `runs/eco-top.rst`). Later commits change only documents and records.
+Where the figures come from: every figure below, unless its row names another run, comes from `make signoff` on a clean clone of commit 9c0cc98 with an empty build folder (`runs/make-signoff.rst`). It rebuilt every level from RTL in 3 hours 44 minutes, and its netlists, DEF and views are byte for byte those of the builds first signed off at commits 120802a (compressor), 25e697a (stream partition) and b2287e0 (top ECO, `runs/eco-top.rst`). Later commits change only documents, records and the CI script.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -65,7 +65,7 @@ The test command, which CI runs from `.ci/run` on a clean checkout:
 
     make ci
 
-It runs the model's tests and checks that the testbench vectors regenerate unchanged, runs `signoff run --only lock,design,bench,coverage,mutants` at each level, takes the compressor through placement with a check for unconstrained endpoints, constraints that match nothing, illegal macros and unconnected supplies, runs `signoff run --early` at every level, and holds the placed compressor to the floorplan and scan targets (`scripts/check_floorplan.tcl`). It took 21 minutes on this machine for a clean clone of commit f1efe8d, at most 12 threads at a time.
+It runs the model's tests and checks that the testbench vectors regenerate unchanged, runs `signoff run --only lock,design,bench,coverage,mutants` at each level, takes the compressor through placement with a check for unconstrained endpoints, constraints that match nothing, illegal macros and unconnected supplies, runs `signoff run --early` at every level, and holds the placed compressor to the floorplan and scan targets (`scripts/check_floorplan.tcl`). It took 25 minutes on this machine for a clean clone of commit 57386ba with an empty HOME and the Debian Verilator first on PATH, at most 12 threads at a time.
 
 Other targets, for `dcmp_compressor`, `dcmp_stream` and `dcmp`: `make place-<level>`, `cts-<level>`, `grt-<level>`, `route-<level>` and `final-<level>` (GDS), `make eco-dcmp` for the top's ECO on its routed database (its final database and GDS), `make views-<level>` for a partition's abstract and timing views, `make image-<level>` and `image-final-<level>` for layout pictures, and `make handoff` for every level's deliverables under `build/handoff/`. The top's stages need the partitions' views and build them first. Results go to `build/flow/<level>/`. A stage is redone when the content of its inputs changes.
 
