@@ -108,13 +108,17 @@ floorplan_hash_dcmp_compressor := $(call digest,$(floorplan_inputs_dcmp_compress
 place_hash_dcmp_compressor := $(call digest,$(place_inputs),$(floorplan_hash_dcmp_compressor))
 $(eval $(call backend_hashes,dcmp_compressor))
 views_hash_dcmp_compressor := $(call digest,flow/scripts/write_views.tcl flow/scripts/abstract_pins.py \
-  flow/scripts/abstract_outline.py,$(final_hash_dcmp_compressor))
+  flow/scripts/abstract_outline.py flow/scripts/abstract_windows.py,$(final_hash_dcmp_compressor))
 
-# The compressor's abstract is measured from its die's lower edge.
+# The compressor's abstract is measured from its die's lower edge, and the
+# jogs of each pin's own net beside the pin are obstructions in it.
 abstract_dcmp_compressor := $(call results,dcmp_compressor)/dcmp_compressor.lef
 views_outline_dcmp_compressor := && mv $(abstract_dcmp_compressor) $(abstract_dcmp_compressor).absolute && \
   python3 flow/scripts/abstract_outline.py --lef $(abstract_dcmp_compressor).absolute \
-    --def $(call results,dcmp_compressor)/6_final.def --out $(abstract_dcmp_compressor)
+    --def $(call results,dcmp_compressor)/6_final.def --out $(abstract_dcmp_compressor).outline && \
+  python3 flow/scripts/abstract_windows.py --lef $(abstract_dcmp_compressor).outline \
+    --def $(call results,dcmp_compressor)/6_final.def \
+    --tech-lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef --out $(abstract_dcmp_compressor)
 endif
 
 synth_hash_dcmp := $(call digest,$(synth_inputs_dcmp),$(rtl_dcmp) $(SYNTH_DONT_USE) $(call settings_of,dcmp) \
@@ -341,23 +345,25 @@ project-checks: $(PROJECT_CHECKS)
 # that placement. The partitions of both revisions are then built and signed
 # off side by side, and revision A's top is built beside their sign-off
 # runs. Revision B's top follows from revision A's, beside revision A's
-# top-level sign-off. The project's checks of each revision run in a make of
-# their own after the sign-off runs, so that they find their extraction (the
+# top-level sign-off, and is signed off beside revision A's project checks.
+# The project's checks of each revision run in a make of their own after
+# that revision's sign-off runs, so that they find their extraction (the
 # flat timing check chooses its sources as make reads the file).
 signoff:
 	@status=0; \
 	$(MAKE) place-dcmp_compressor || status=1; \
 	$(MAKE) -k -j4 signoff-dcmp_compressor signoff-dcmp_stream eco-dcmp signoff-dcmp_compressor_revb || status=1; \
 	$(MAKE) -k -j2 signoff-dcmp revb-dcmp-build || status=1; \
-	$(MAKE) -k signoff-dcmp_revb || status=1; \
-	$(MAKE) -k project-checks || status=1; \
+	$(MAKE) -k -j2 signoff-dcmp_revb project-checks-base || status=1; \
 	$(MAKE) -k FLOW_VARIANT=revb project-checks || status=1; \
 	grep -h '^SIGNOFF' $(addprefix $(SIGNOFF_OUT)/,$(addsuffix .log,$(LEVELS) dcmp_compressor_revb dcmp_revb)); \
 	exit $$status
 
-.PHONY: revb-dcmp-build
+.PHONY: revb-dcmp-build project-checks-base
 revb-dcmp-build:
 	@$(MAKE) --no-print-directory FLOW_VARIANT=revb revb-dcmp
+project-checks-base:
+	@$(MAKE) --no-print-directory -k FLOW_VARIANT=base project-checks
 
 # HAND-OFF
 # Each level's deliverables in one folder: GDS, netlist, parasitics, the
