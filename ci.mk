@@ -1,12 +1,15 @@
 # CONTINUOUS INTEGRATION
 # The function checks of the three levels run side by side, then the
 # compressor's flow through placement, the constraint checks of every level
-# on the earliest netlist or database each has, and the floorplan check.
+# of both revisions on the earliest netlist or database each has, and the
+# floorplan check. Revision B's compressor is floorplanned for its check from
+# revision A's placement.
 CI_OUT := $(CURDIR)/build/ci
 CI_JOBS ?= 4
 compressor_placed := $(call results,dcmp_compressor)/3_place.odb
 stream_netlist := $(call results,dcmp_stream)/1_2_yosys.v
 top_early_netlist := $(FLOW_WORK)/dcmp/results/asap7/dcmp/early/1_2_yosys.v
+compressor_revb_floorplan := $(FLOW_WORK)/dcmp_compressor/results/asap7/dcmp_compressor/revb/2_floorplan.odb
 
 .PHONY: ci ci-model ci-function ci-early ci-top-synth ci-floorplan
 
@@ -43,6 +46,10 @@ ci-early: ci-flow ci-top-synth synth-dcmp_stream
 	signoff run signoff/dcmp_compressor.toml --early $(compressor_placed) --out $(CI_OUT)/dcmp_compressor_early
 	signoff run signoff/dcmp_stream.toml --early $(stream_netlist) --out $(CI_OUT)/dcmp_stream_early
 	signoff run signoff/dcmp.toml --early $(top_early_netlist) --out $(CI_OUT)/dcmp_early
+	$(MAKE) --no-print-directory FLOW_VARIANT=revb floorplan-dcmp_compressor
+	signoff run signoff/dcmp_compressor_revb.toml --early $(compressor_revb_floorplan) \
+	  --out $(CI_OUT)/dcmp_compressor_revb_early
+	signoff run signoff/dcmp_revb.toml --early $(top_early_netlist) --out $(CI_OUT)/dcmp_revb_early
 
 ci-floorplan: ci-flow
 	DCMP_LEVEL=dcmp_compressor DCMP_ODB=$(compressor_placed) DCMP_CONFIG=flow/dcmp_compressor/config.mk \
