@@ -166,10 +166,16 @@ check-pins:
 	  $(layout_openroad) checks/layout_pins.tcl > $(layout_pins_out)/openroad.log 2>&1 || \
 	  echo "check-pins: the pin lists stopped, see $(layout_pins_out)/openroad.log"
 	@python3 checks/layout_pins_compare.py --kept $(PINS_KEPT) --report $(layout_pins_out)/report.txt \
+	  --table $(layout_pins_out)/pin_positions.csv \
 	  --lists $(foreach name,$(PINS_LISTS),$(layout_pins_out)/$(name).pins) \
 	  $(foreach pair,$(PINS_PAIRS),--pair $(foreach name,$(subst :, ,$(pair)),$(layout_pins_out)/$(name).pins)) \
 	  > $(layout_pins_out)/judge.log 2>&1; \
 	  $(call layout_verdict,$@)
+
+# The table for chip integration is committed from the last comparison.
+.PHONY: pin-table
+pin-table: check-pins
+	cp $(layout_pins_out)/pin_positions.csv doc/pin_positions.csv
 
 # BAD INPUTS
 # Each target runs its check on a doctored copy under the scratch folder,
