@@ -155,6 +155,21 @@ place: $(addprefix place-,$(LEVELS))
 $(addprefix synth-,$(synth_levels)): synth-%:
 	$(call stage,$*,synth,$(synth_hash_$*),1_synth.odb,$(call orfs,$*,$(SYNTH_DONT_USE)) clean_synth && $(call orfs,$*,$(SYNTH_DONT_USE)) synth)
 
+# The size breakdown by unit comes from the same synthesis with every module
+# kept, in a work folder of its own. The top reads the partitions' views.
+.PHONY: sizes
+sizes: $(addprefix views-,$(PARTITIONS))
+	@for level in $(LEVELS); do \
+	  $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+	    DESIGN_CONFIG=$(CURDIR)/flow/$$level/config.mk WORK_HOME=$(CURDIR)/build/sizes/$$level FLOW_VARIANT=sizes \
+	    NUM_CORES=1 DONT_USE_CELLS="$(SYNTH_DONT_USE)" DCMP_RTL_DIR=$(DCMP_RTL_DIR) DCMP_SDC_DIR=$(DCMP_SDC_DIR) \
+	    SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0 clean_synth synth > build/sizes/$$level.log 2>&1 || \
+	    { tail -n 5 build/sizes/$$level.log; exit 1; }; \
+	  cp build/sizes/$$level/reports/asap7/$$level/sizes/synth_stat.txt build/sizes/$$level/synth_stat.txt; \
+	  echo "$$level: $$(awk '/=== design hierarchy ===/ {found = 1} found && / cells$$/ {print $$1; exit}' \
+	    build/sizes/$$level/synth_stat.txt) cells, by unit in build/sizes/$$level/synth_stat.txt"; \
+	done
+
 # Revision A's placement is built first, in a make of its own.
 base_results = $(FLOW_WORK)/$(1)/results/asap7/$(1)/base
 revb_netlist = mkdir -p $(call results,dcmp_compressor) && \
@@ -367,19 +382,60 @@ project-checks-base:
 
 # HAND-OFF
 # Each level's deliverables in one folder: GDS, netlist, parasitics, the
-# constraints of each mode and the scan chain list, and for a partition its
-# abstract and timing views.
-HANDOFF_OUT := $(CURDIR)/build/handoff
+# constraints of each mode, the scan chain list, an abstract and timing views.
+# A make of revision B writes its own under build/handoff/revb.
+HANDOFF_OUT := $(CURDIR)/build/handoff$(if $(filter revb,$(FLOW_VARIANT)),/revb)
+
+# ENGINE VIEWS
+# The engine's views are written as the partitions' are, each corner in a
+# session of its own, from the routed top with the partitions as their own
+# views, the top's routed parasitics and the functional constraints. The
+# abstract is written once, in the typical session.
+engine_views := dcmp.lef dcmp_slow.lib dcmp_fast.lib dcmp_typical.lib
+engine_views_run = $(call orfs,dcmp,$(DONT_USE)) FLOW_VARIANT=$(top_variant) run \
+  RUN_SCRIPT=$(CURDIR)/flow/scripts/write_engine_views.tcl RUN_LOG_NAME_STEM=engine_views_$(1) CORNERS=$(1) \
+  DCMP_ENGINE_SDC=$(DCMP_SDC_DIR)/dcmp_func.sdc DCMP_ENGINE_ABSTRACT=$(2)
+top_hash = $(if $(filter revb,$(FLOW_VARIANT)),$(revb_hash_dcmp),$(eco_hash_dcmp))
+engine_views_hash = $(call digest,flow/scripts/write_engine_views.tcl flow/scripts/abstract_pins.py \
+  flow/scripts/abstract_outline.py flow/scripts/abstract_windows.py $(DCMP_SDC_DIR)/dcmp_func.sdc,$(top_hash))
+
+.PHONY: views-dcmp
+views-dcmp: $(top_final)
+	@stamp=$(top_results)/engine_views.stamp; hash=$(engine_views_hash); \
+	if (cd $(top_results) && ls $(engine_views) > /dev/null 2>&1) && [ "$$(cat $$stamp 2>/dev/null)" = "$$hash" ]; then \
+	  echo "views-dcmp: up to date"; \
+	else \
+	  rm -f $$stamp && (cd $(top_results) && rm -f $(engine_views)) && \
+	  $(call engine_views_run,slow,) && $(call engine_views_run,fast,) && \
+	  $(call engine_views_run,typical,$(top_results)/dcmp.lef) && \
+	  (cd $(top_results) && ls $(engine_views) > /dev/null) && echo "$$hash" > $$stamp; \
+	fi
 
 .PHONY: handoff $(addprefix handoff-,$(LEVELS))
 
 handoff: $(addprefix handoff-,$(LEVELS))
 
+# The scan chain list must give each chain's ports and exactly as many flops
+# as its header states. Sign-off extracts every level again at SS and FF, and
+# its files are handed off only when they come from this database: the
+# netlist written beside them must match the flow's and be newer than the
+# final database.
 $(addprefix handoff-,$(PARTITIONS)): handoff-%: final-% views-%
-handoff-dcmp: $(top_final)
+handoff-dcmp: views-dcmp
 $(addprefix handoff-,$(LEVELS)): handoff-%:
 	rm -rf $(HANDOFF_OUT)/$* && mkdir -p $(HANDOFF_OUT)/$*
-	cd $(call final_results,$*) && cp 6_final.gds 6_final.v 6_final.spef scan_chains.txt $(HANDOFF_OUT)/$*/
+	cd $(call final_results,$*) && cp 6_final.gds 6_final.v 6_final.spef scan_chains.txt \
+	  $*.lef $*_slow.lib $*_fast.lib $*_typical.lib $(HANDOFF_OUT)/$*/
 	cp $(DCMP_SDC_DIR)/$*_func.sdc $(DCMP_SDC_DIR)/$*_shift.sdc $(HANDOFF_OUT)/$*/
-	if [ $* != dcmp ]; then cd $(call results,$*) && cp $*.lef $*_slow.lib $*_fast.lib $*_typical.lib \
-	  $(HANDOFF_OUT)/$*/; fi
+	awk '/^chain / { bad = bad || (name != "" && count != size) || NF != 6 || $$3 !~ /^scan_in/ || $$4 !~ /^scan_out/; \
+	    name = $$2; size = $$6; count = 0; next } \
+	  /^  / { count++ } END { exit (bad || name == "" || count != size) }' $(HANDOFF_OUT)/$*/scan_chains.txt || \
+	  { echo "handoff-$*: scan_chains.txt does not list every chain's ports and flops"; exit 1; }
+	@signoff=$(SIGNOFF_OUT)/$(call signoff_name,$*); \
+	if ! cmp -s $$signoff/layout/final.v $(call final_results,$*)/6_final.v || \
+	  [ ! $$signoff/layout/final.v -nt $(call final_results,$*)/6_final.odb ]; then \
+	  echo "handoff-$*: $$signoff holds no extraction of this database, run make signoff-$(call signoff_name,$*)"; \
+	  exit 1; \
+	fi; \
+	cp $$signoff/parasitics/SS.spef $(HANDOFF_OUT)/$*/$*_slow.spef && \
+	cp $$signoff/parasitics/FF.spef $(HANDOFF_OUT)/$*/$*_fast.spef

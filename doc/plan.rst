@@ -45,20 +45,20 @@ Levels
    * - top
      - ``dcmp``
      - 1
-     - 9,000
+     - 21,500
      - APB registers and their crossing, lane counters, spine stages, reset synchronizers, clock entry
    * - stream partition
      - ``dcmp_stream``
      - ``u_stream``
-     - 18,000
+     - 27,000
      - dealer, CRC-32C, header queue, collector, byte funnel
    * - compressor partition
      - ``dcmp_compressor``
      - ``u_compressor_0`` to ``u_compressor_3``
-     - 22,000 each
+     - 20,100 each
      - block buffers, tuple reader, dictionary, encoder, bit packer, output queues
 
-Unique logic is 9,000 + 18,000 + 22,000 = 49,000 cells. The placed total is 9,000 + 18,000 + 4 x 22,000 = 115,000 cells and 16 SRAM macros. Each partition is hardened once, and the compressor is placed four times from one GDS. Every level has its own sign-off configuration, named after its module. All cell counts are estimates until the first synthesis. The top's lane counters count from the done reports at its spine stage, so the compressor has no event port.
+Unique logic is 21,500 + 27,000 + 20,100 = 68,600 cells at synthesis. The placed total is 21,500 + 27,000 + 4 x 20,100 = 128,900 cells and 16 SRAM macros before the buffers and clock trees of placement. The first estimates were 9,000, 18,000 and 22,000 cells (115,000 placed), and the sizes above replace them at RTL freeze (Sizes at RTL freeze, below). Each partition is hardened once, and the compressor is placed four times from one GDS. Every level has its own sign-off configuration, named after its module. All cell counts are estimates until the first synthesis. The top's lane counters count from the done reports at its spine stage, so the compressor has no event port.
 
 Compressor
 ----------
@@ -145,6 +145,85 @@ The first synthesis ran through the flow with LVT first in the Vt list and SLVT 
      - 21,469
 
 We set ``DICT_ENTRIES`` to 64, the depth nearest 22,000 cells. Stage D closed at placement at both depths, with +80 ps at 48 entries and +89 ps at 64 (SS, ideal clocks, 5% derate, 30 ps uncertainty), so the loop does not limit the depth. No SLVT cell was needed at placement at either partition, so the SLVT share is 0% so far against the 35% cap. The stream partition and the top are over their planned sizes, and the top's own logic is over the specification's 18,000 while within the 1.5 times that the size check allows, mostly because every stored bit of their buffers is a flop and a load mux. The compressor outline grew to 124.956 x 98.550 um for 50% row utilization, and the stream partition to 161.028 x 45.360 um for 52.8%.
+
+Sizes at RTL freeze
+~~~~~~~~~~~~~~~~~~~
+
+The stream partition and the top's own logic came out of synthesis at 26,698 and 21,464 cells, against the first estimates of 18,000 and 9,000. The breakdown below is from the flow's synthesis of the frozen RTL with every module kept (``make sizes``, which writes ``build/sizes/<level>/synth_stat.txt``), whose totals match the flattened netlists that were placed within 5 cells. Most of the excess is storage. Every stored bit of the beat buffers is a flop with a load multiplexer, and the four beat buffers alone hold 27,780 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Unit
+     - Cells
+     - Flops
+   * - stream partition
+     - collector's word buffer (16 words of 129 bits)
+     - 10,713
+     - 2,062
+   * - stream partition
+     - input buffer
+     - 5,251
+     - 1,043
+   * - stream partition
+     - header queue (16 entries)
+     - 4,272
+     - 805
+   * - stream partition
+     - byte funnel
+     - 2,249
+     - 277
+   * - stream partition
+     - collector
+     - 1,919
+     - 499
+   * - stream partition
+     - CRC-32C
+     - 1,404
+     - 74
+   * - stream partition
+     - dealer
+     - 611
+     - 161
+   * - stream partition
+     - partition glue and clock gates
+     - 279
+     - 132
+   * - top
+     - output stage buffer
+     - 6,247
+     - 1,174
+   * - top
+     - input stage buffer
+     - 5,569
+     - 1,046
+   * - top
+     - lane counters
+     - 4,231
+     - 623
+   * - top
+     - deal spine stages (four lanes)
+     - 2,196
+     - 520
+   * - top
+     - collect spine stage
+     - 1,037
+     - 645
+   * - top
+     - output stage
+     - 933
+     - 293
+   * - top
+     - input stage
+     - 586
+     - 266
+   * - top
+     - APB registers, their crossing, spine control, reset synchronizers and glue
+     - 670
+     - 173
+
+The corrected sizes are the synthesized ones, rounded up: 27,000 cells for the stream partition, 21,500 for the top's own logic and 20,100 for the compressor at 64 dictionary entries. Nothing was padded or cut to meet the first estimates. Clock gating of the beat buffers' storage would recover area and power, and is left for a release after 1.0.
 
 Stream partition
 ----------------
