@@ -328,6 +328,8 @@ signoff_name = $(1)$(if $(and $(filter revb,$(FLOW_VARIANT)),$(filter-out dcmp_s
 -include checks/layout.mk
 -include checks/flat.mk
 -include checks/sim.mk
+-include checks/formal.mk
+-include checks/engine.mk
 
 .PHONY: signoff gds $(addprefix signoff-,$(LEVELS)) project-checks
 
@@ -387,10 +389,11 @@ project-checks-base:
 HANDOFF_OUT := $(CURDIR)/build/handoff$(if $(filter revb,$(FLOW_VARIANT)),/revb)
 
 # ENGINE VIEWS
-# The engine's views are written as the partitions' are, each corner in a
-# session of its own, from the routed top with the partitions as their own
-# views, the top's routed parasitics and the functional constraints. The
-# abstract is written once, in the typical session.
+# The engine's Liberty views and abstract for chip integration, beside the
+# top's final database. Each corner is written in a session of its own, from
+# the routed top with the partitions as their own views, the top's routed
+# parasitics and the functional constraints. The abstract is written once,
+# in the typical session.
 engine_views := dcmp.lef dcmp_slow.lib dcmp_fast.lib dcmp_typical.lib
 engine_views_run = $(call orfs,dcmp,$(DONT_USE)) FLOW_VARIANT=$(top_variant) run \
   RUN_SCRIPT=$(CURDIR)/flow/scripts/write_engine_views.tcl RUN_LOG_NAME_STEM=engine_views_$(1) CORNERS=$(1) \
@@ -416,10 +419,10 @@ views-dcmp: $(top_final)
 handoff: $(addprefix handoff-,$(LEVELS))
 
 # The scan chain list must give each chain's ports and exactly as many flops
-# as its header states. Sign-off extracts every level again at SS and FF, and
-# its files are handed off only when they come from this database: the
-# netlist written beside them must match the flow's and be newer than the
-# final database.
+# as its header states. Sign-off extracts every level again, one file a
+# corner (<level>_SS.spef and so on), and its files are handed off only when
+# they come from this database: the netlist written beside them must match
+# the flow's and be newer than the final database.
 $(addprefix handoff-,$(PARTITIONS)): handoff-%: final-% views-%
 handoff-dcmp: views-dcmp
 $(addprefix handoff-,$(LEVELS)): handoff-%:
@@ -437,5 +440,6 @@ $(addprefix handoff-,$(LEVELS)): handoff-%:
 	  echo "handoff-$*: $$signoff holds no extraction of this database, run make signoff-$(call signoff_name,$*)"; \
 	  exit 1; \
 	fi; \
-	cp $$signoff/parasitics/SS.spef $(HANDOFF_OUT)/$*/$*_slow.spef && \
-	cp $$signoff/parasitics/FF.spef $(HANDOFF_OUT)/$*/$*_fast.spef
+	spefs=$$(ls $$signoff/parasitics/*.spef 2>/dev/null); \
+	if [ -z "$$spefs" ]; then echo "handoff-$*: no extraction in $$signoff/parasitics"; exit 1; fi; \
+	for spef in $$spefs; do cp $$spef $(HANDOFF_OUT)/$*/$*_$$(basename $$spef) || exit 1; done
