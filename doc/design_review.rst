@@ -51,7 +51,7 @@ The implementation plan was reviewed before design work by working concrete case
      - Revision B rebuilds the compressor's clock tree under the frozen top tree. An insertion delay 30 ps off left every deal input or every collect output of all four lanes about 20 ps short of hold or setup.
      - medium
      - The compressor's insertion delay at SS and FF is an interface figure. Revision B builds to it within 10 ps, revision A keeps 15 ps of slack on those paths, and revision B has a scripted top-level buffering step whose cells are listed in its ``[frozen]`` table.
-     - run: revision B's routed compressor tree is +1.3 ps at SS and +0.9 ps at FF off revision A's (``make check-clock-insertion`` in a make of revision B); the top's sign-off with revision B's views read -2 ps of hold at FF on one compressor output, which revision B's top stage now repairs with buffers (record revb-top). Not yet run: flat timing on revision B and the sign-off of that repaired top
+     - run: revision B's routed compressor tree is +1.3 ps at SS and +0.9 ps at FF off revision A's (``make check-clock-insertion`` in a make of revision B); the top's sign-off with revision B's views read -2 ps of hold at FF on one compressor output, which revision B's top stage now repairs with buffers (record revb-top). flat timing on revision B passed with every compressor path at least 19.0 ps (third round), and the repaired top's sign-off gave SIGNOFF PASS with hold +12.6 ps at FF (fourth round, record revb-top)
    * - DR-9
      - ``m_axis_tready`` low from cycle 0 at full input rate. Each lane holds four blocks, so the dealer first stalled at block 16, having pushed 16 CRC entries into a header queue of 8.
      - medium

@@ -32,7 +32,7 @@ Results
 
    * - Figure
      - Revision A (clean run of 9c0cc98)
-     - Revision B, second round
+     - Revision B, fourth round (sign-off of commit 8a4d34c)
      - Source
    * - Die
      - 515.052 x 174.96 um, 90,113 um2
@@ -40,11 +40,11 @@ Results
      - sign-off ``goals``
    * - Setup at SS, internal and at the ports
      - +1.7 ps (``scan_out[12]``)
-     - +56.4 ps; ports +32.0 ps (``u_compressor_3/scan_out[1]`` to ``scan_out[13]``)
+     - +56.8 ps; ports +28.2 ps (``u_compressor_3/scan_out[1]`` to ``scan_out[13]``)
      - sign-off ``slack``
    * - Hold at FF
      - +10.2 ps
-     - -2 ps on one endpoint (repaired in the third round)
+     - +12.6 ps (second round: -2 ps on one endpoint)
      - sign-off ``slack``
    * - Static IR drop, VDD and VSS (share 2%)
      - 1.955% and 1.914%
@@ -64,9 +64,24 @@ Results
      - ``make check-clock-insertion``
    * - Power at TT, workload
      - 190.4 mW
-     - 190.7 mW
+     - 190.8 mW
      - sign-off ``power``
 
-The sign-off summaries of the first and second rounds are ``runs/signoff/dcmp_revb_round1.txt`` and ``runs/signoff/dcmp_revb_round2.txt``. The third round's sign-off run left out ``drc``, the bench and the checks that rest on it (``bench``, ``coverage``, ``mutants``, ``gatesim``, ``rtl``), which the second round had passed on the same netlist less the hold buffers; its summary is ``runs/signoff/dcmp_revb_round3.txt``. Hold passed (+12.6 ps at FF, worst a register to register path of the input stage), setup at SS read +56.5 ps inside the top and +28.5 ps at the ports, IR drop 1.489% (VDD) and 1.868% (VSS), ``frozen`` found 0 changes to the kept clock tree, placement, pins and pin order, ``levels`` passed, and ``routing`` found no marker. ``lvs`` failed on one short in the merged GDS, ``lane_deal_data[61]`` to ``lane_deal_data[94]``, where ``[94]`` is one of the nets that the stage routed again at ``u_compressor_3``'s pins. Neither the router's checker nor the routing trace on the database sees it, so the other side is compressor metal that the abstract does not carry; it is not located yet and stands in ``signoff/pending``. ``slack`` and ``frozen`` failed only because the pending rows that this round cleared were still listed.
+The sign-off summaries of the first and second rounds are ``runs/signoff/dcmp_revb_round1.txt`` and ``runs/signoff/dcmp_revb_round2.txt``. The third round's sign-off run left out ``drc``, the bench and the checks that rest on it (``bench``, ``coverage``, ``mutants``, ``gatesim``, ``rtl``), which the second round had passed on the same netlist less the hold buffers; its summary is ``runs/signoff/dcmp_revb_round3.txt``. Hold passed (+12.6 ps at FF, worst a register to register path of the input stage), setup at SS read +56.5 ps inside the top and +28.5 ps at the ports, IR drop 1.489% (VDD) and 1.868% (VSS), ``frozen`` found 0 changes to the kept clock tree, placement, pins and pin order, ``levels`` passed, and ``routing`` found no marker. ``lvs`` failed on one short in the merged GDS, ``lane_deal_data[61]`` to ``lane_deal_data[94]``, where ``[94]`` is one of the nets that the stage routed again at ``u_compressor_3``'s pins. Neither the router's checker nor the routing trace on the database saw it, so the other side had to be compressor metal that the abstract did not carry. ``slack`` and ``frozen`` failed only because the pending rows that this round cleared were still listed.
+
+Fourth round
+------------
+
+The short lay 50 nm inside ``u_compressor_3``'s north edge. Inside the compressor, ``deal_data[61]`` reaches its pin with a jog: an M3 wire one track west of the pin (x 24.561 um in the compressor) up to y 98.505 um, then M2 over to the pin's track::
+
+    NEW M2 ( 24561 98397 ) VIA23
+    NEW M3 ( 24561 98397 ) ( * 98505 )
+    NEW M2 ( 24561 98505 ) ( 24633 * )
+
+The top's ``lane_deal_data[94]`` came down that same M3 track from the north and turned east on M4 at y 98.508 um to reach ``deal_data[94]``. Both M3 wires overlap from y 98.499 to 98.514 um. The abstract did not show the jog. Its generator leaves a window of 0.1 um around each pin open on M3 to M6, where the pin's own wires lie, and only the wires on the pin's own track become port shapes, so a wire of the pin's net that leaves the track inside the window was neither a port nor an obstruction.
+
+Revision B's abstract now gives every such piece back as an obstruction at its drawn size, off the pin's track column (``flow/scripts/abstract_windows.py``, after ``abstract_outline.py``): 20 M3 pieces at 10 of the 288 pins. Revision A's abstract keeps its open windows, since its views were signed off and its top passed ``lvs``, so no top wire meets such a jog there. The stage then found 466 nets to route again (465 in the third round), and the detailed router ended with no violation after four iterations (773, 107, 95 and 0 violations).
+
+The fourth round's full sign-off run (``make signoff-dcmp_revb SIGNOFF_RECORD=--record``, commit 8a4d34c's content) gave SIGNOFF PASS with 30 checks passed and ``antenna``, ``rebuilt``, ``faults`` and ``record`` not applicable: setup +28.2 ps at the ports and +56.8 ps inside at SS, hold +12.6 ps at FF, IR drop 1.489% (VDD) and 1.868% (VSS), ``lvs`` with 0 shorts and 0 opens of 29,597 nets, ``drc`` on 188 of the 936 windows, ``frozen`` with 0 changes, and 190.8 mW at TT. Its summary is ``runs/signoff/dcmp_revb.txt`` and its figures are in ``runs/signoff.csv``. The run took 81 minutes with 14 jobs beside a clean ``make signoff``, 77 of them in ``drc``.
 
 Flat timing on the third round (``make FLOW_VARIANT=revb check-flat-timing``, the partitions from their sign-off extraction, the top from the flow's) passed: setup +20.9 ps, hold +7.0 ps, every compressor path at least 19.0 ps. Scan shift through every chain (the top's 28 on the third round's netlist, the partitions' on their final netlists) and the four-state reset passed on revision B's final netlists.

@@ -316,3 +316,23 @@ One row for each run that decided something. WNS and TNS are setup at SS after t
      - 0 routing violations, DRC and LVS passed
      - 87,610 um2 die, 190.7 mW
      - revb-top
+   * - revision B top, third round (boundary hold repair)
+     - dcmp
+     - GDS, sign-off without ``drc`` and the bench, ``lvs`` failed
+     - +28.5 (sign-off, ports)
+     - 0
+     - +12.6 ps (sign-off, FF)
+     - 0
+     - 0 routing violations, 1 short in the merged GDS
+     - 87,610 um2 die
+     - revb-top
+   * - revision B top, fourth round (pin jogs closed in the compressor's abstract)
+     - dcmp
+     - GDS, full sign-off, SIGNOFF PASS
+     - +28.2 (sign-off, ports)
+     - 0
+     - +12.6 ps (sign-off, FF)
+     - 0
+     - 0 routing violations, DRC and LVS passed
+     - 87,610 um2 die, 190.8 mW
+     - revb-top

@@ -42,6 +42,21 @@ dcmp_compressor_revb,setup_slack_ns,0.010846
 dcmp_compressor_revb,synth_cells,20086
 dcmp_compressor_revb,timed_endpoints,15654
 dcmp_compressor_revb,wire_length_um,152212
+dcmp_revb,bench_cycles_per_block,256
+dcmp_revb,bench_lane_cycles_per_block,1024
+dcmp_revb,cell_area_um2,3808.18
+dcmp_revb,core_area_um2,87610.3
+dcmp_revb,die_area_um2,87610.3
+dcmp_revb,excepted_endpoints,348
+dcmp_revb,exceptions,16
+dcmp_revb,hold_slack_ns,0.012641
+dcmp_revb,max_delays_ns,1
+dcmp_revb,period_ns,1
+dcmp_revb,power_mw,190.752
+dcmp_revb,setup_slack_ns,0.028201
+dcmp_revb,synth_cells,21464
+dcmp_revb,timed_endpoints,21132
+dcmp_revb,wire_length_um,297289
 dcmp_stream,bench_cycles_per_block,256
 dcmp_stream,bench_lane_cycles_per_block,1024
 dcmp_stream,cell_area_um2,4227.06
