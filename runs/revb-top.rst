@@ -22,7 +22,7 @@ A first round put the compressors' abstract at their die's lower-left corner by 
 * ``routing``: 11 markers on M3 at the compressors' north edges (end-of-line keep-out, end-of-line spacing, spacing and one short) between the top's wires of ``lane_deal_data[392]``, ``[314]`` and ``[94]`` and revision B's pin shapes. The stage now finds such nets with the router's checker and routes them again; ``routing`` then passed with no marker.
 * ``ir``: VSS 2.556% at ``u_compressor_0`` (62.478, 28.081), over the top's 2% share (VDD 1.853%). The strip took the lowest row of VDD feed points, and revision A's M8 straps, 21.6 um apart, fed the compressors from far. A second set of M8 straps halves their pitch; ``ir`` then read VDD 1.489% and VSS 1.868%, below revision A's 1.955% and 1.914%.
 
-The second round passed every check but two. ``slack`` failed by 2 ps of hold at FF on one endpoint, ``u_compressor_1/collect_data[118]`` into ``u_spine_collect/lane_data_q[1][118]``, where the stage's session read +1.2 ps: revision B's compressor drives its outputs with other delays than revision A's, and the compressor's fast view reads them early. ``levels`` failed because the compressor's own run had failed ``electrical`` at that time (``runs/revb-compressor.rst``). The stage now repairs hold on the paths out of the compressors as revision A's ECO does (20 ps of extra hold uncertainty at the 580 capturing registers for the repair, the flow's 15 ps margin, 25 ps of setup kept): 38 hold buffers for 226 endpoints, 233 cells added or resized, with fill removed first and placed again, and 465 nets routed again.
+The second round passed every check but two. ``slack`` failed by 2 ps of hold at FF on one endpoint, ``u_compressor_1/collect_data[118]`` into ``u_spine_collect/lane_data_q[1][118]``, where the stage's session read +1.2 ps: revision B's compressor drives its outputs with other delays than revision A's, and the compressor's fast view reads them early. ``levels`` failed because the compressor's own run had failed ``electrical`` at that time (``runs/revb-compressor.rst``). The stage now repairs hold on the paths out of the compressors as revision A's ECO does (20 ps of extra hold uncertainty at the 580 capturing registers for the repair, the flow's 15 ps margin, 25 ps of setup kept): 233 hold buffers (BUFx2) for 225 endpoints, with fill removed first and placed again, and 465 nets routed again. The repair's own summary says 38 buffers, since its count starts again during the run (its table drops from 92 to 2 at iteration 100); the final DEF against revision A's holds 233 new ``hold*`` cells and no other new cell, and sign-off's ``frozen`` counts 233 cells added, 0 resized and 551 nets routed again.
 
 Results
 -------
