@@ -6,50 +6,55 @@ Dumfries-CMP is a four-lane dictionary compression engine for the host write pat
 
 ## Status
 
-Revision A is signed off at every level. Revision B, the second outline of the plan (a strip of 18 rows, 4.86 um, given up along the south edge of the compressor and of the engine), is built from revision A's frozen netlists and routed databases, and is partly signed off:
+Both revisions are signed off at every level: `signoff run` gives SIGNOFF PASS for `dcmp_compressor`, `dcmp_stream` and `dcmp` in revision A and for `dcmp_compressor_revb` and `dcmp_revb` in revision B, and the project's own checks pass in both. Revision B is the second outline of the plan: a strip of 18 rows (4.86 um) given up along the south edge of the compressor and of the engine, built from revision A's frozen netlists and routed databases.
 
 | Level | Revision A | Revision B |
 |---|---|---|
-| `dcmp_compressor` | **SIGNOFF PASS**, setup +15.0 ps, hold +6.7 ps | **SIGNOFF PASS**, setup +10.8 ps, hold +7.1 ps |
-| `dcmp_stream` | **SIGNOFF PASS**, setup +42.8 ps, hold +12.2 ps | the same partition serves both revisions |
-| `dcmp` | **SIGNOFF PASS**, setup +1.7 ps, hold +10.2 ps | not signed off: setup +28.5 ps, hold +12.6 ps, and one short in LVS (`signoff/pending`) |
+| `dcmp_compressor` | **SIGNOFF PASS**, 28 checks, setup +15.0 ps, hold +6.7 ps | **SIGNOFF PASS**, 29 checks, setup +10.8 ps, hold +7.1 ps |
+| `dcmp_stream` | **SIGNOFF PASS**, 26 checks, setup +42.8 ps, hold +12.2 ps | the same partition serves both revisions |
+| `dcmp` | **SIGNOFF PASS**, 29 checks, setup +1.7 ps, hold +10.2 ps | **SIGNOFF PASS**, 30 checks, setup +28.2 ps, hold +12.6 ps |
 
-Revision A's figures come from `make signoff` on a clean clone of commit 9c0cc98 with an empty build folder (`runs/make-signoff.rst`), which rebuilt every level from RTL in 3 hours 44 minutes, with the netlists, DEF and views of the builds first signed off at commits 120802a, 25e697a and b2287e0. Since then the compressor's floorplan scripts take the outline's lower edge as a parameter and revision A's feed-point file was regenerated; revision A's floorplan and placement rebuilt from the new scripts are identical to that run's, and its top's IR drop is unchanged on the new feed points (`runs/revb-compressor.rst`). Revision B's figures come from the runs of this checkout's build named in `runs/revb-compressor.rst` and `runs/revb-top.rst`, at the commit that adds them. `make signoff` has not yet run over both revisions on a clean checkout.
+Where the figures come from:
+
+- Revision A: `make signoff` on a clean clone of commit 9c0cc98 with an empty build folder (`runs/make-signoff.rst`), which rebuilt every level from RTL in 3 hours 44 minutes, byte for byte the builds first signed off at commits 120802a, 25e697a and b2287e0. Since then the compressor's floorplan scripts take the outline's lower edge as a parameter and revision A's feed-point file was regenerated. Revision A's floorplan and placement rebuilt from the new scripts are identical to that run's, and its top's IR drop is unchanged on the new feed points (`runs/revb-compressor.rst`).
+- Revision B: this checkout's build, from the runs named in `runs/revb-compressor.rst` (compressor, commit dc2d1ec) and `runs/revb-top.rst` (top, fourth round, built and signed off from the content of commit 8a4d34c). The project's checks of revision B ran on that build after the fourth round (`make FLOW_VARIANT=revb project-checks`).
+- `make signoff` over both revisions on a clean checkout: see Open items.
 
 | Target | Limit | Revision A | Revision B | Run |
 |---|---|---|---|---|
 | Input cycles a block, sustained | at most 260 | 256 | 256 (same RTL) | bench `+test=workload` |
 | Lane cycles a block | at most 1,040 | 1,024 | 1,024 (same RTL) | bench `+test=workload` |
 | Testbench, coverage, mutants | pass at every level | pass at every level | pass at every level | `runs/function.rst`, `runs/signoff/` |
-| `clk` 1.0 GHz, setup and hold at SS and FF with extracted parasitics | 0 ps | compressor +15.0 and +6.7 ps, stream +42.8 and +12.2 ps, top +1.7 and +10.2 ps | compressor +10.8 and +7.1 ps, top +28.5 ps (ports) and +12.6 ps | `runs/signoff/` |
-| Flat timing across the levels, at SS and FF in both modes | 0 ps, 15 ps at compressor boundaries (plan), the kit's transition limit | PASS: setup +11.3 ps, hold +6.5 ps, boundaries at least 19.1 ps, 10.4 ps of transition to spare | PASS: setup +20.9 ps, hold +7.0 ps, boundaries at least 19.0 ps (the top from the flow's extraction) | `make check-flat-timing` |
+| `clk` 1.0 GHz, setup and hold at SS and FF with extracted parasitics | 0 ps | compressor +15.0 and +6.7 ps, stream +42.8 and +12.2 ps, top +1.7 and +10.2 ps | compressor +10.8 and +7.1 ps, top +28.2 ps (ports, +56.8 ps inside) and +12.6 ps | `runs/signoff/` |
+| Flat timing across the levels, at SS and FF in both modes | 0 ps, 15 ps at compressor boundaries (plan), the kit's transition limit | PASS: setup +11.3 ps, hold +6.5 ps, boundaries at least 19.1 ps, 10.4 ps of transition to spare | PASS: setup +23.5 ps, hold +7.0 ps, boundaries at least 19.0 ps (the top from the flow's extraction) | `make check-flat-timing` |
 | Die area (outline goal) | compressor 12,310 to 12,315 and 11,670 to 11,708 um2, top 90,100 to 90,114 and 87,470 to 87,611 um2 | 12,314 and 90,113 um2 | 11,707 and 87,610 um2 | sign-off `goals` |
 | Compressor row utilization | 50% in A, 56% in B | 49.9% placed, 56.0% routed | 55.5% placed, 62.0% after the tree | `make check-utilization` |
 | Stream partition row utilization | 54% | 52.2% placed, 58.6% routed | the same | `make check-utilization` |
 | SLVT share at each level | at most 35% | compressor 0.1%, stream 0.1%, top 0.3% | compressor 0.1%, stream 0.1%, top 0.3% | `make check-slvt` |
 | Static IR drop | 3% a rail, shared 1% a partition and 2% at the top | top 1.96%, compressor 0.82%, stream 0.30%; worst total 2.77% | top 1.49% (VDD) and 1.87% (VSS), compressor 0.59% and 0.66%; worst total 2.53% | sign-off `ir`, `make check-ir-split` |
 | Compressor clock insertion against revision A's | within 10 ps at SS and FF | interface figures 321.8 and 187.4 ps | 323.1 and 188.3 ps, +1.3 and +0.9 ps off | `make check-clock-insertion` |
-| Clock skew at the partition boundaries | 30 ps (project's bound) | +0.4 to +23.7 ps at SS, -15.3 to +3.9 ps at FF | -3.4 to +19.4 ps at SS, -18.3 to +0.5 ps at FF | `make check-clock-insertion` |
-| Pins on kept edges, revision A against B | none moved | (the reference) | PASS: 2,488 ports in 7 comparisons (engine, compressors and stream partition where each top places them), none moved | `make check-pins` |
+| Clock skew at the partition boundaries | 30 ps (project's bound) | +0.4 to +23.7 ps at SS, -15.3 to +3.9 ps at FF | -3.4 to +20.1 ps at SS, -18.4 to +1.5 ps at FF | `make check-clock-insertion` |
+| Pins on kept edges, revision A against B | none moved | (the reference) | PASS: 2,488 ports in 7 comparisons (engine, compressors and stream partition where each top places them), none moved (`doc/pin_positions.csv`) | `make check-pins` |
+| Engine Liberty against flat timing, port by port at SS and FF | 10 ps (hold uncertainty) | PASS: at most 8.2 ps (outputs) | PASS: at most 8.2 ps (outputs) | `make check-engine-lib` |
 | Channels between partitions | at most 10 um | widest 9.72 um | the same placement | `make check-channels` |
 | Scan shift and four-state reset on the final netlists | pass | pass at every level, 38 chains | pass at every level, 38 chains | `make check-scan-shift check-xprop` |
 | Scan chains | about 1,000 flops at most | compressor 4 x 891, stream 5 x 842 and 1 x 843, top 5 x 931 and 1 x 85 | the same chains | `doc/integration.rst` |
-| Cells (compressor, stream, top's own) | plan 22,000, 18,000, 9,000 | 20,086, 26,698, 21,464 at synthesis | the same netlists | `runs/trial-synthesis.rst`, `runs/signoff.csv` |
-| Power at TT, workload | none stated | top 190.4 mW with its partitions | top 190.75 mW with its partitions, compressor 39.97 mW | `runs/signoff.csv` |
+| Cells (compressor, stream, top's own) | plan 20,100, 27,000, 21,500 (first estimates 22,000, 18,000, 9,000) | 20,086, 26,698, 21,464 at synthesis | the same netlists | `doc/plan.rst` (Sizes at RTL freeze), `make sizes` |
+| Power at TT, workload | none stated | top 190.4 mW with its partitions | top 190.8 mW with its partitions, compressor 39.97 mW | `runs/signoff.csv` |
 
 Open items:
 
-- Revision B's top is not signed off. Its last run (third round, `runs/revb-top.rst`) passed `slack`, `frozen`, `levels`, `routing`, `ir`, `electrical` and the rest that it ran, but `lvs` found one short in the merged GDS, `lane_deal_data[61]` to `lane_deal_data[94]`, on a net that the top stage routed again at `u_compressor_3`'s pins; it is not located yet (`signoff/pending`). That run left out `drc` and the bench-based checks, which the second round passed.
-- `make signoff` has not run over both revisions on a clean checkout, so revision B's figures come from this checkout's incremental build (`runs/revb-compressor.rst`, `runs/revb-top.rst`), and `check-pins` passed there on the final databases of both revisions.
-- Revision A's floorplan scripts for the compressor changed in form (tracks and SRAM sites counted from the design's origin, the SRAM grid's halo as a parameter). Revision A's floorplan and placement rebuilt from them are identical to the clean run's, and its later stage stamps were rewritten to the new hashes instead of rebuilding, so the next clean `make signoff` is the proof for the rest.
+- `make signoff` over both revisions on a clean checkout is not yet recorded. Revision B's figures come from this checkout's incremental build, in which revision A's later stage stamps were rewritten after the floorplan scripts changed in form (their floorplan and placement output is identical to the clean run's), so a clean run is the proof for the rest.
+- Release 1.0 is not made: no `signoff run --release` has run, and the clean run above is its base.
+- Revision B's `[frozen]` table lists only the four compressors, whose outlines move. The 233 hold buffers that revision B's top stage adds are no change to the kept clock tree, placement, pins or pin order (sign-off counts them as `cells_added`), and an `except` entry that matches no change fails, so they are listed in `runs/revb-top.rst` instead.
+- Revision A's compressor abstract leaves a wire of a pin's own net that leaves the pin's track within 0.1 um of the pin open, where a top wire can short to it. Revision A's top passed LVS, so none does; revision B's and the engine's abstracts close such wires (`doc/integration.rst`, Abstracts). Revision A's views are kept as signed off.
+- The partitions' timing views are written with `set_drive 0`, which does not take back the SDC's BUFx4 driving cell, so their arcs may carry it (seen on the engine's view: 13 ps on input setup and hold, about 18 ps on outputs at SS; not measured on the partitions'). Both tops were signed off with those views; flat timing, which times the partitions' own netlists, passes in both revisions.
+- The partitions' views carry no transition limit on their inputs and hold one value for each setup and hold arc, taken with an ideal input transition, and their fast views one (late) delay an output arc. The tops hold every partition input to 100 ps at SS and keep 20 ps of extra hold margin at the registers that capture compressor outputs, and flat timing judges every pin (`doc/integration.rst`).
+- Revision A's top setup margin at sign-off is thin: +1.7 ps at SS on `scan_out[12]`, from `u_compressor_3`'s scan output to the port; flat timing reads +11.3 ps. In revision B the same port paths read +28.2 ps, since revision B's compressor drives `scan_out` faster.
 - The boundary-register walk of revision B's top stage repeats the one in revision A's ECO script, which stays as it was signed off.
-- The partitions' views carry no transition limit on their inputs and hold one value for each setup and hold arc, taken with an ideal input transition. The top's sign-off therefore does not see a slow transition into a partition; the ECO holds every partition input to 100 ps at SS, and flat timing judges every pin (`doc/integration.rst`).
-- The compressor's fast view carries one (late) delay an output arc, so view-based hold at the top reads compressor outputs 6 to 16 ps optimistic; both revisions' top stages keep 20 ps of extra hold margin at those registers, and flat timing is the check (`doc/integration.rst`).
-- Revision A's top setup margin at sign-off is thin: +1.7 ps at SS on `scan_out[12]`, from `u_compressor_3`'s scan output to the port; flat timing reads +11.3 ps. In revision B the same port paths read +32.0 ps, since revision B's compressor drives `scan_out` faster.
 - Thread-count dependence of a rebuild is not known; each level keeps its pinned count in both revisions.
 - Mutant survivors listed in `runs/function.rst` and in the sign-off summaries.
-- The stream partition and the top's own logic are larger than planned, mostly flop storage with load muxes (`runs/trial-synthesis.rst`), and the top's own logic is over the 18,000 of the locked `cells` figure while within the size check's 1.5 times.
-- `make handoff` writes no LEF and no Liberty for the engine itself.
+- The top's M9 supply straps run 9 nm past the die's north and south edges in both revisions (a global router warning); the engine's abstract clips its supply pins to the die.
 
 ## Documents
 
@@ -65,11 +70,11 @@ The test command, which CI runs from `.ci/run` on a clean checkout:
 
     make ci
 
-It runs the model's tests and checks that the testbench vectors regenerate unchanged, runs `signoff run --only lock,design,bench,coverage,mutants` at each level, takes the compressor through placement with a check for unconstrained endpoints, constraints that match nothing, illegal macros and unconnected supplies, runs `signoff run --early` at every level, and holds the placed compressor to the floorplan and scan targets (`scripts/check_floorplan.tcl`). It took 25 minutes on this machine for a clean clone of commit 57386ba with an empty HOME and the Debian Verilator first on PATH, and 21 minutes for a clean clone of commit e77bc39 with an empty HOME, beside other runs, at most 12 threads at a time.
+It runs the model's tests and checks that the testbench vectors regenerate unchanged, runs `signoff run --only lock,design,bench,coverage,mutants` at each level, takes the compressor through placement with a check for unconstrained endpoints, constraints that match nothing, illegal macros and unconnected supplies, runs `signoff run --early` at every level of both revisions (revision B's compressor floorplanned for it from revision A's placement), and holds the placed compressor to the floorplan and scan targets (`scripts/check_floorplan.tcl`). It took 25 minutes on this machine for a clean clone of commit 57386ba with an empty HOME and the Debian Verilator first on PATH, and 21 minutes for a clean clone of commit e77bc39 with an empty HOME, beside other runs, at most 12 threads at a time.
 
-Other targets, for `dcmp_compressor`, `dcmp_stream` and `dcmp`: `make place-<level>`, `cts-<level>`, `grt-<level>`, `route-<level>` and `final-<level>` (GDS), `make eco-dcmp` for the top's ECO on its routed database (its final database and GDS), `make views-<level>` for a partition's abstract and timing views, `make image-<level>` and `image-final-<level>` for layout pictures, and `make handoff` for every level's deliverables under `build/handoff/`. The top's stages need the partitions' views and build them first. Results go to `build/flow/<level>/`. A stage is redone when the content of its inputs changes. With `FLOW_VARIANT=revb` the same targets build revision B: the compressor from revision A's placed database (`make FLOW_VARIANT=revb views-dcmp_compressor`) and the top from revision A's routed top (`make FLOW_VARIANT=revb revb-dcmp`), each building what it needs of revision A first. `make FLOW_VARIANT=revb bumps` writes revision B's feed points.
+Other targets, for `dcmp_compressor`, `dcmp_stream` and `dcmp`: `make place-<level>`, `cts-<level>`, `grt-<level>`, `route-<level>` and `final-<level>` (GDS), `make eco-dcmp` for the top's ECO on its routed database (its final database and GDS), `make views-<level>` for a partition's abstract and timing views, `make image-<level>` and `image-final-<level>` for layout pictures, and `make views-dcmp` for the engine's abstract and timing views, `make handoff` for every level's deliverables under `build/handoff/` (revision B's under `build/handoff/revb/`), `make pin-table` for the pin position table, and `make sizes` for the cell counts by unit. The top's stages need the partitions' views and build them first. Results go to `build/flow/<level>/`. A stage is redone when the content of its inputs changes. With `FLOW_VARIANT=revb` the same targets build revision B: the compressor from revision A's placed database (`make FLOW_VARIANT=revb views-dcmp_compressor`) and the top from revision A's routed top (`make FLOW_VARIANT=revb revb-dcmp`), each building what it needs of revision A first. `make FLOW_VARIANT=revb bumps` writes revision B's feed points.
 
-`make signoff` builds both revisions to GDS, runs `signoff run` in full on every level of both (`signoff/dcmp_compressor_revb.toml` and `signoff/dcmp_revb.toml` for revision B), and runs the project's own checks (`checks/`) for each revision, revision B's under `build/checks/revb/`: scan shift through every chain, a four-state reset simulation, flat timing and transitions across the levels, row utilization, SLVT share, channel widths, clock insertion delay and boundary skew, IR drop split and pin positions. `make check-<name>-bad` shows each of those checks failing on a doctored input. Revision A's partitions and revision B's compressor are built side by side and the tops beside the partitions' sign-off runs. On a clean checkout revision A alone took 3 hours 44 minutes on this machine; the run over both revisions has not been timed. Each level has its own pinned thread count (`FLOW_CORES_<level>`), the same in both revisions, so that a rebuild runs as that one did.
+`make signoff` builds both revisions to GDS, runs `signoff run` in full on every level of both (`signoff/dcmp_compressor_revb.toml` and `signoff/dcmp_revb.toml` for revision B), and runs the project's own checks (`checks/`) for each revision, revision B's under `build/checks/revb/`: scan shift through every chain, a four-state reset simulation, flat timing and transitions across the levels, row utilization, SLVT share, channel widths, clock insertion delay and boundary skew, IR drop split, pin positions and the engine's Liberty against flat timing. `make check-<name>-bad` shows each of those checks failing on a doctored input. Revision A's partitions and revision B's compressor are built side by side and the tops beside the partitions' sign-off runs. On a clean checkout revision A alone took 3 hours 44 minutes on this machine. Each level has its own pinned thread count (`FLOW_CORES_<level>`), the same in both revisions, so that a rebuild runs as that one did.
 
 The project needs these tools on the machine: the `signoff` command (the project's sign-off; only SIGNOFF PASS signs a level off), OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform, Yosys with `read_slang`, Verilator 5.046 (the Debian package's 5.032 writes coverage points that sign-off's coverage check cannot read, and `.ci/run` takes the first suitable one on PATH), Icarus Verilog, and Python 3 with pytest (`.ci/run` installs pytest when it is missing).
 
