@@ -53,7 +53,7 @@ Open items:
 - Revision A's top setup margin at sign-off is thin: +1.7 ps at SS on `scan_out[12]`, from `u_compressor_3`'s scan output to the port; flat timing reads +11.3 ps. In revision B the same port paths read +28.2 ps, since revision B's compressor drives `scan_out` faster.
 - The boundary-register walk of revision B's top stage repeats the one in revision A's ECO script, which stays as it was signed off.
 - Thread-count dependence of a rebuild is not known; each level keeps its pinned count in both revisions.
-- Mutant survivors listed in `runs/function.rst` and in the sign-off summaries.
+- Eleven mutant survivors in the sign-off summaries. None can be caught by a port test written from the specification: four are proved to change no output of their unit (`make check-mutant-proofs`), and seven stay listed with their arguments (`runs/function.rst`, Mutant survivors).
 - The top's M9 supply straps run 9 nm past the die's north and south edges in both revisions (a global router warning); the engine's abstract clips its supply pins to the die.
 
 ## Documents
@@ -74,9 +74,9 @@ It runs the model's tests and checks that the testbench vectors regenerate uncha
 
 Other targets, for `dcmp_compressor`, `dcmp_stream` and `dcmp`: `make place-<level>`, `cts-<level>`, `grt-<level>`, `route-<level>` and `final-<level>` (GDS), `make eco-dcmp` for the top's ECO on its routed database (its final database and GDS), `make views-<level>` for a partition's abstract and timing views, `make image-<level>` and `image-final-<level>` for layout pictures, and `make views-dcmp` for the engine's abstract and timing views, `make handoff` for every level's deliverables under `build/handoff/` (revision B's under `build/handoff/revb/`), `make pin-table` for the pin position table, and `make sizes` for the cell counts by unit. The top's stages need the partitions' views and build them first. Results go to `build/flow/<level>/`. A stage is redone when the content of its inputs changes. With `FLOW_VARIANT=revb` the same targets build revision B: the compressor from revision A's placed database (`make FLOW_VARIANT=revb views-dcmp_compressor`) and the top from revision A's routed top (`make FLOW_VARIANT=revb revb-dcmp`), each building what it needs of revision A first. `make FLOW_VARIANT=revb bumps` writes revision B's feed points.
 
-`make signoff` builds both revisions to GDS, runs `signoff run` in full on every level of both (`signoff/dcmp_compressor_revb.toml` and `signoff/dcmp_revb.toml` for revision B), and runs the project's own checks (`checks/`) for each revision, revision B's under `build/checks/revb/`: scan shift through every chain, a four-state reset simulation, flat timing and transitions across the levels, row utilization, SLVT share, channel widths, clock insertion delay and boundary skew, IR drop split, pin positions and the engine's Liberty against flat timing. `make check-<name>-bad` shows each of those checks failing on a doctored input. Revision A's partitions and revision B's compressor are built side by side and the tops beside the partitions' sign-off runs. On a clean checkout revision A alone took 3 hours 44 minutes on this machine. Each level has its own pinned thread count (`FLOW_CORES_<level>`), the same in both revisions, so that a rebuild runs as that one did.
+`make signoff` builds both revisions to GDS, runs `signoff run` in full on every level of both (`signoff/dcmp_compressor_revb.toml` and `signoff/dcmp_revb.toml` for revision B), and runs the project's own checks (`checks/`) for each revision, revision B's under `build/checks/revb/`: scan shift through every chain, a four-state reset simulation, flat timing and transitions across the levels, row utilization, SLVT share, channel widths, clock insertion delay and boundary skew, IR drop split, pin positions, the engine's Liberty against flat timing, and the proofs that four mutant survivors change no output. `make check-<name>-bad` shows each of those checks failing on a doctored input. Revision A's partitions and revision B's compressor are built side by side and the tops beside the partitions' sign-off runs. On a clean checkout revision A alone took 3 hours 44 minutes on this machine. Each level has its own pinned thread count (`FLOW_CORES_<level>`), the same in both revisions, so that a rebuild runs as that one did.
 
-The project needs these tools on the machine: the `signoff` command (the project's sign-off; only SIGNOFF PASS signs a level off), OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform, Yosys with `read_slang`, Verilator 5.046 (the Debian package's 5.032 writes coverage points that sign-off's coverage check cannot read, and `.ci/run` takes the first suitable one on PATH), Icarus Verilog, and Python 3 with pytest (`.ci/run` installs pytest when it is missing).
+The project needs these tools on the machine: the `signoff` command (the project's sign-off; only SIGNOFF PASS signs a level off), OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform, Yosys with `read_slang`, Verilator 5.046 (the Debian package's 5.032 writes coverage points that sign-off's coverage check cannot read, and `.ci/run` takes the first suitable one on PATH), Icarus Verilog, SymbiYosys with yosys-smtbmc and Yices for the mutant proofs, and Python 3 with pytest (`.ci/run` installs pytest when it is missing).
 
 ## Layout of the repository
 
