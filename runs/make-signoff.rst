@@ -96,3 +96,96 @@ What was not run
 ----------------
 
 The run used one thread count for each level. The earlier builds that it matched had run some stages at other counts, from four to twelve, but the count of each stage was not recorded. We did not rebuild at other counts on purpose, so it is not known whether every stage repeats at any count.
+
+Both revisions, commit 8a4d34c
+------------------------------
+
+We ran ``make signoff SIGNOFF_RECORD=--record`` again on a fresh clone of commit 8a4d34c with an empty build folder, now over both revisions. It started at 22:06 UTC beside other runs of this checkout's build (revision B's top stage and sign-off, the CI rehearsal and the hand-off work), so its times are longer than the first run's.
+
+After revision A's ECO, the make's top-level recipe was stopped and its last phases were started by hand in the same clone, side by side instead of one after another, to fit the session: ``make signoff-dcmp`` then ``make project-checks-base``, beside ``make revb-dcmp-build`` then ``make signoff-dcmp_revb`` with revision B's project checks (``check-ir-split`` after the sign-off run, and the flat timing check with the top from the flow's extraction, ``FLAT_SOURCE_dcmp=flow``). Before these phases the clone was moved to commit e3a01f9, whose later commits change no stage's inputs: every stage of both revisions reported up to date, and the checks of that commit (the engine's Liberty and the mutant proofs) ran too.
+
+Every level of both revisions reproduced this checkout's build exactly: the final netlist, DEF and database of each level, revision A's ECO'd top and revision B's top included, are byte for byte those that were signed off, the partitions' abstracts too, the GDS files differ only in their date fields and the SPEF files in their date line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict in the clean run
+     - Setup, hold
+     - Power at TT
+   * - ``dcmp_compressor``
+     - SIGNOFF PASS, 27 checks (``lock`` not applicable outside this checkout)
+     - +15.0 ps, +6.7 ps
+     - 39.9 mW
+   * - ``dcmp_stream``
+     - SIGNOFF PASS, 26 checks
+     - +42.8 ps, +12.2 ps
+     - 15.4 mW
+   * - ``dcmp_compressor_revb``
+     - SIGNOFF PASS, 28 checks
+     - +10.8 ps, +7.1 ps
+     - 40.0 mW
+   * - ``dcmp``
+     - SIGNOFF PASS, 28 checks
+     - +1.7 ps, +10.2 ps
+     - 190.4 mW
+   * - ``dcmp_revb``
+     - not finished: 26 checks passed (``slack``, ``lvs``, ``ir``, ``frozen``, ``routing``, ``mutants`` and the rest), ``drc``, ``levels`` and ``goals`` still running when the session ended
+     - the database is byte for byte the one signed off in ``runs/revb-top.rst`` (SIGNOFF PASS, +28.2 ps, +12.6 ps)
+     - 190.8 mW
+
+The figures that ``--record`` wrote match ``runs/signoff.csv``, which did not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Finished after
+   * - revision A's compressor to GDS and views (5 threads, detailed routing 63 minutes)
+     - 1 hour 29 minutes
+   * - revision B's compressor to GDS and views (5 threads, detailed routing 82 minutes)
+     - 1 hour 56 minutes
+   * - stream partition to GDS and views (9 threads, detailed routing 92 minutes)
+     - 2 hours 7 minutes
+   * - the partitions' sign-off runs
+     - 2 hours 33 minutes
+   * - revision A's top to GDS (11 threads, detailed routing 37 minutes)
+     - 3 hours 19 minutes
+   * - revision A's ECO, final report and GDS
+     - 4 hours 2 minutes
+   * - revision B's top stage, final report and GDS
+     - 4 hours 46 minutes
+   * - revision A's top sign-off run
+     - 4 hours 55 minutes
+   * - revision B's top sign-off run, ``drc`` not finished
+     - (stopped at 5 hours 30 minutes)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Revision A
+     - Revision B
+   * - ``check-utilization``, ``check-slvt``, ``check-channels``
+     - PASS (compressor 49.9% placed, 56.0% routed)
+     - PASS (compressor 55.5% placed, 62.0% routed)
+   * - ``check-clock-insertion``
+     - PASS, worst boundary skew 23.7 ps
+     - PASS, worst boundary skew 20.1 ps
+   * - ``check-pins``
+     - PASS, 2,488 ports unchanged
+     - PASS, 2,488 ports unchanged
+   * - ``check-flat-timing``
+     - PASS: setup +11.3 ps, hold +6.5 ps, boundaries at least 19.1 ps
+     - PASS: setup +23.5 ps, hold +7.0 ps, boundaries at least 19.0 ps
+   * - ``check-ir-split``
+     - PASS, worst total 2.774%
+     - not run (it reads the top's sign-off run)
+   * - ``check-scan-shift``
+     - still running when the session ended
+     - PASS, 38 chains
+   * - ``check-xprop``, ``check-engine-lib``, ``check-mutant-proofs``
+     - not reached
+     - not reached
+
+The session ended before revision B's top sign-off run and the last project checks finished, so this run is not the full ``make signoff`` that the release needs. What it shows is that a clean checkout rebuilds both revisions to exactly the databases that were signed off, and that every check it reached passed. The checks it did not reach passed on this checkout's build of the same databases: revision B's project checks after its fourth round (every one, ``check-engine-lib`` within 8.2 ps), revision B's top sign-off (``runs/revb-top.rst``), and ``make check-mutant-proofs`` (318 s, every proof passed, and ``check-mutant-proofs-bad`` failed as it must).
