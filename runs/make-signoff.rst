@@ -102,7 +102,7 @@ Both revisions, commit 8a4d34c
 
 We ran ``make signoff SIGNOFF_RECORD=--record`` again on a fresh clone of commit 8a4d34c with an empty build folder, now over both revisions. It started at 22:06 UTC beside other runs of this checkout's build (revision B's top stage and sign-off, the CI rehearsal and the hand-off work), so its times are longer than the first run's.
 
-After revision A's ECO, the make's top-level recipe was stopped and its last phases were started by hand in the same clone, side by side instead of one after another, to fit the session: ``make signoff-dcmp`` then ``make project-checks-base``, beside ``make revb-dcmp-build`` then ``make signoff-dcmp_revb`` with revision B's project checks (``check-ir-split`` after the sign-off run, and the flat timing check with the top from the flow's extraction, ``FLAT_SOURCE_dcmp=flow``). Before these phases the clone was moved to commit e3a01f9, whose later commits change no stage's inputs: every stage of both revisions reported up to date, and the checks of that commit (the engine's Liberty and the mutant proofs) ran too.
+After revision A's ECO, the make's top-level recipe was stopped and its last phases were started by hand in the same clone, side by side instead of one after another, to save time: ``make signoff-dcmp`` then ``make project-checks-base``, beside ``make revb-dcmp-build`` then ``make signoff-dcmp_revb`` with revision B's project checks (``check-ir-split`` after the sign-off run, and the flat timing check with the top from the flow's extraction, ``FLAT_SOURCE_dcmp=flow``). Before these phases the clone was moved to commit e3a01f9, whose later commits change no stage's inputs: every stage of both revisions reported up to date, and the checks of that commit (the engine's Liberty and the mutant proofs) ran too.
 
 Every level of both revisions reproduced this checkout's build exactly: the final netlist, DEF and database of each level, revision A's ECO'd top and revision B's top included, are byte for byte those that were signed off, the partitions' abstracts too, the GDS files differ only in their date fields and the SPEF files in their date line.
 
@@ -130,7 +130,7 @@ Every level of both revisions reproduced this checkout's build exactly: the fina
      - +1.7 ps, +10.2 ps
      - 190.4 mW
    * - ``dcmp_revb``
-     - not finished: 26 checks passed (``slack``, ``lvs``, ``ir``, ``frozen``, ``routing``, ``mutants`` and the rest), ``drc``, ``levels`` and ``goals`` still running when the session ended
+     - not finished: 26 checks passed (``slack``, ``lvs``, ``ir``, ``frozen``, ``routing``, ``mutants`` and the rest), ``drc``, ``levels`` and ``goals`` still running when the run was stopped
      - the database is byte for byte the one signed off in ``runs/revb-top.rst`` (SIGNOFF PASS, +28.2 ps, +12.6 ps)
      - 190.8 mW
 
@@ -182,10 +182,10 @@ The figures that ``--record`` wrote match ``runs/signoff.csv``, which did not ch
      - PASS, worst total 2.774%
      - not run (it reads the top's sign-off run)
    * - ``check-scan-shift``
-     - still running when the session ended
+     - still running when the run was stopped
      - PASS, 38 chains
    * - ``check-xprop``, ``check-engine-lib``, ``check-mutant-proofs``
      - not reached
      - not reached
 
-The session ended before revision B's top sign-off run and the last project checks finished, so this run is not the full ``make signoff`` that the release needs. What it shows is that a clean checkout rebuilds both revisions to exactly the databases that were signed off, and that every check it reached passed. The checks it did not reach passed on this checkout's build of the same databases: revision B's project checks after its fourth round (every one, ``check-engine-lib`` within 8.2 ps), revision B's top sign-off (``runs/revb-top.rst``), and ``make check-mutant-proofs`` (318 s, every proof passed, and ``check-mutant-proofs-bad`` failed as it must).
+The run was stopped before revision B's top sign-off run and the last project checks finished, so this run is not the full ``make signoff`` that the release needs. What it shows is that a clean checkout rebuilds both revisions to exactly the databases that were signed off, and that every check it reached passed. The checks it did not reach passed on this checkout's build of the same databases: revision B's project checks after its fourth round (every one, ``check-engine-lib`` within 8.2 ps), revision B's top sign-off (``runs/revb-top.rst``), and ``make check-mutant-proofs`` (318 s, every proof passed, and ``check-mutant-proofs-bad`` failed as it must).

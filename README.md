@@ -18,7 +18,7 @@ Where the figures come from:
 
 - Revision A: `make signoff` on a clean clone of commit 9c0cc98 with an empty build folder (`runs/make-signoff.rst`), which rebuilt every level from RTL in 3 hours 44 minutes, byte for byte the builds first signed off at commits 120802a, 25e697a and b2287e0. Since then the compressor's floorplan scripts take the outline's lower edge as a parameter and revision A's feed-point file was regenerated. Revision A's floorplan and placement rebuilt from the new scripts are identical to that run's, and its top's IR drop is unchanged on the new feed points (`runs/revb-compressor.rst`).
 - Revision B: this checkout's build, from the runs named in `runs/revb-compressor.rst` (compressor, commit dc2d1ec) and `runs/revb-top.rst` (top, fourth round, built and signed off from the content of commit 8a4d34c). The project's checks of revision B ran on that build after the fourth round (`make FLOW_VARIANT=revb project-checks`).
-- `make signoff` over both revisions on a fresh clone of commit 8a4d34c (`runs/make-signoff.rst`, Both revisions) rebuilt every level of both revisions byte for byte to the databases above, and gave SIGNOFF PASS again at `dcmp_compressor`, `dcmp_stream`, `dcmp_compressor_revb` and `dcmp` with the same figures. The session ended before its sign-off run of revision B's top and its last project checks finished (see Open items).
+- `make signoff` over both revisions on a fresh clone of commit 8a4d34c (`runs/make-signoff.rst`, Both revisions) rebuilt every level of both revisions byte for byte to the databases above, and gave SIGNOFF PASS again at `dcmp_compressor`, `dcmp_stream`, `dcmp_compressor_revb` and `dcmp` with the same figures. The run was stopped before its sign-off run of revision B's top and its last project checks finished (see Open items).
 
 | Target | Limit | Revision A | Revision B | Run |
 |---|---|---|---|---|
@@ -44,7 +44,7 @@ Where the figures come from:
 
 Open items:
 
-- `make signoff` over both revisions on a clean checkout has not run to its end. The run of commit 8a4d34c reproduced every database of both revisions exactly and passed every sign-off run and project check that it reached, but the session ended while revision B's top sign-off was in `drc` (26 checks passed, `drc`, `levels` and `goals` unfinished) and before `check-xprop`, `check-engine-lib`, `check-mutant-proofs` and revision B's `check-ir-split` and revision A's `check-scan-shift` finished. Those passed on this checkout's build of the same databases.
+- `make signoff` over both revisions on a clean checkout has not run to its end. The run of commit 8a4d34c reproduced every database of both revisions exactly and passed every sign-off run and project check that it reached, but it was stopped while revision B's top sign-off was in `drc` (26 checks passed, `drc`, `levels` and `goals` unfinished) and before `check-xprop`, `check-engine-lib`, `check-mutant-proofs` and revision B's `check-ir-split` and revision A's `check-scan-shift` finished. Those passed on this checkout's build of the same databases.
 - Release 1.0 is not made: no `signoff run --release` has run, and it waits for a `make signoff` over both revisions that runs to its end.
 - Revision B's `[frozen]` table lists only the four compressors, whose outlines move. The 233 hold buffers that revision B's top stage adds are no change to the kept clock tree, placement, pins or pin order (sign-off counts them as `cells_added`), and an `except` entry that matches no change fails, so they are listed in `runs/revb-top.rst` instead.
 - Revision A's compressor abstract leaves a wire of a pin's own net that leaves the pin's track within 0.1 um of the pin open, where a top wire can short to it. Revision A's top passed LVS, so none does; revision B's and the engine's abstracts close such wires (`doc/integration.rst`, Abstracts). Revision A's views are kept as signed off.
