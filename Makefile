@@ -309,8 +309,10 @@ include ci.mk
 # SIGN-OFF
 # make signoff builds every level to GDS, writes the partitions' views, runs
 # the sign-off command on each level in full (partitions first, since the
-# top's run asks that its blocks have passed) and then the project's own
-# checks. SIGNOFF_RECORD=--record writes the figures to runs/signoff.csv.
+# top's run asks that its blocks have passed), then the project's own checks,
+# and writes the hand-off folders of both revisions. SIGNOFF_RECORD=--record
+# writes the figures to runs/signoff.csv, and SIGNOFF_RECORD=--release runs
+# every level at the release bars instead.
 SIGNOFF_JOBS ?=
 SIGNOFF_JOBS_dcmp_compressor ?= 3
 SIGNOFF_JOBS_dcmp_stream ?= 4
@@ -335,7 +337,7 @@ signoff_name = $(1)$(if $(and $(filter revb,$(FLOW_VARIANT)),$(filter-out dcmp_s
 
 gds: $(addprefix final-,$(PARTITIONS)) $(top_final)
 
-signoff_run = @mkdir -p $(SIGNOFF_OUT) && signoff run signoff/$(1).toml -j $(call signoff_jobs,$(2)) \
+signoff_run = @mkdir -p $(SIGNOFF_OUT) && $(SIGNOFF_PRIORITY) signoff run signoff/$(1).toml -j $(call signoff_jobs,$(2)) \
   $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/$(1) 2>&1 | tee $(SIGNOFF_OUT)/$(1).log
 
 $(addprefix signoff-,$(PARTITIONS)): signoff-%: final-% views-%
@@ -347,7 +349,7 @@ signoff-dcmp: eco-dcmp
 # Revision B's levels are built by a make of revision B.
 .PHONY: signoff-dcmp_compressor_revb signoff-dcmp_revb
 signoff-dcmp_compressor_revb:
-	@$(MAKE) --no-print-directory FLOW_VARIANT=revb views-dcmp_compressor
+	@$(SIGNOFF_PRIORITY) $(MAKE) --no-print-directory FLOW_VARIANT=revb views-dcmp_compressor
 	$(call signoff_run,dcmp_compressor_revb,dcmp_compressor)
 
 signoff-dcmp_revb:
@@ -356,23 +358,50 @@ signoff-dcmp_revb:
 
 project-checks: $(PROJECT_CHECKS)
 
+# The flat timing check, the engine's Liberty check and the IR split read
+# the sign-off runs' extraction and drop figures, and check-pins reads the
+# final databases of both revisions. The other checks need only their own
+# revision's final databases, so that make signoff runs them, and writes the
+# engine's views, beside the top's sign-off runs.
+LATE_CHECKS := check-flat-timing check-engine-lib check-ir-split check-pins
+.PHONY: project-checks-db project-checks-late
+project-checks-db: $(filter-out $(LATE_CHECKS),$(PROJECT_CHECKS)) views-dcmp
+project-checks-late: $(filter $(LATE_CHECKS),$(PROJECT_CHECKS))
+
 # Every run and check goes ahead after a failure, so that one pass gives the
 # whole state, and the target fails at the end if any of them failed.
 # Revision A's compressor is placed first, since revision B's starts from
 # that placement. The partitions of both revisions are then built and signed
 # off side by side, and revision A's top is built beside their sign-off
-# runs. Revision B's top follows from revision A's, beside revision A's
-# top-level sign-off, and is signed off beside revision A's project checks.
-# The project's checks of each revision run in a make of their own after
-# that revision's sign-off runs, so that they find their extraction (the
-# flat timing check chooses its sources as make reads the file).
+# runs; revision B's compressor and the partitions' sign-off runs, which the
+# top's build does not wait for, run at a lower priority (SIGNOFF_NICE).
+# Then three lines go side by side: revision A's top-level sign-off run,
+# revision A's database checks, and revision B's top, its sign-off run and
+# its database checks (these after revision A's, whose cell models they
+# share). The checks that read a sign-off run's extraction, and the pin
+# comparison, follow in a make of their own after that run and revision B's
+# top, so that they find both (the flat timing check chooses its sources as
+# make reads the file). Only the line of revision B's top runs at normal
+# priority, since it is the longest. The hand-off folders of both revisions
+# are written last.
+SIGNOFF_NICE ?= 10
 signoff:
-	@status=0; \
+	@status=0; nice="nice -n $(SIGNOFF_NICE)"; \
 	$(MAKE) place-dcmp_compressor || status=1; \
-	$(MAKE) -k -j4 signoff-dcmp_compressor signoff-dcmp_stream eco-dcmp signoff-dcmp_compressor_revb || status=1; \
-	$(MAKE) -k -j2 signoff-dcmp revb-dcmp-build || status=1; \
-	$(MAKE) -k -j2 signoff-dcmp_revb project-checks-base || status=1; \
-	$(MAKE) -k FLOW_VARIANT=revb project-checks || status=1; \
+	$(MAKE) -k -j4 SIGNOFF_PRIORITY="$$nice" signoff-dcmp_compressor signoff-dcmp_stream eco-dcmp \
+	  signoff-dcmp_compressor_revb || status=1; \
+	$$nice $(MAKE) signoff-dcmp & top_a=$$!; \
+	$$nice $(MAKE) --no-print-directory -k FLOW_VARIANT=base project-checks-db & checks_a=$$!; \
+	$(MAKE) revb-dcmp-build || status=1; \
+	wait $$checks_a || status=1; \
+	$$nice $(MAKE) --no-print-directory -k FLOW_VARIANT=revb project-checks-db & checks_b=$$!; \
+	$(MAKE) signoff-dcmp_revb || status=1; \
+	wait $$top_a || status=1; \
+	$(MAKE) --no-print-directory -k FLOW_VARIANT=base project-checks-late || status=1; \
+	wait $$checks_b || status=1; \
+	$(MAKE) --no-print-directory -k FLOW_VARIANT=revb project-checks-late || status=1; \
+	$(MAKE) --no-print-directory -k handoff || status=1; \
+	$(MAKE) --no-print-directory -k FLOW_VARIANT=revb handoff || status=1; \
 	grep -h '^SIGNOFF' $(addprefix $(SIGNOFF_OUT)/,$(addsuffix .log,$(LEVELS) dcmp_compressor_revb dcmp_revb)); \
 	exit $$status
 
