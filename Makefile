@@ -428,7 +428,7 @@ engine_views_run = $(call orfs,dcmp,$(DONT_USE)) FLOW_VARIANT=$(top_variant) run
   RUN_SCRIPT=$(CURDIR)/flow/scripts/write_engine_views.tcl RUN_LOG_NAME_STEM=engine_views_$(1) CORNERS=$(1) \
   DCMP_ENGINE_SDC=$(DCMP_SDC_DIR)/dcmp_func.sdc DCMP_ENGINE_ABSTRACT=$(2)
 top_hash = $(if $(filter revb,$(FLOW_VARIANT)),$(revb_hash_dcmp),$(eco_hash_dcmp))
-engine_views_hash = $(call digest,flow/scripts/write_engine_views.tcl flow/scripts/abstract_pins.py \
+engine_views_hash = $(call digest,flow/scripts/write_engine_views.tcl flow/scripts/clock_latency.tcl flow/scripts/abstract_pins.py \
   flow/scripts/abstract_outline.py flow/scripts/abstract_windows.py $(DCMP_SDC_DIR)/dcmp_func.sdc,$(top_hash))
 
 .PHONY: views-dcmp

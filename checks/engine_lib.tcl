@@ -129,6 +129,22 @@ set_input_transition $transition [all_inputs]
 set_load $load [all_outputs]
 record conditions $transition $load
 
+# CLOCK TREE
+# The least and the greatest latency of each clock at its registers: on the
+# flat side the registers' own arrivals, on the view side the view's clock
+# tree path arcs, which the timer takes as the internal latency of its cell.
+source flow/scripts/clock_latency.tcl
+if {[catch {clock_latencies} latencies]} {
+  stop $latencies
+}
+dict for {clock edges} $latencies {
+  dict for {edge bounds} $edges {
+    lassign $bounds least greatest
+    record figure tree $clock latency_min $clock $edge $least
+    record figure tree $clock latency_max $clock $edge $greatest
+  }
+}
+
 # CLOCK TO OUTPUT
 # The latest arrival at each output after the launching clock edge, at the
 # load above, taken before any input has an arrival of its own. A vertex

@@ -39,7 +39,7 @@ Deliverables
 
 Each timing view is written in a session of its own with only its corner loaded, from the routed database with its parasitics, because a session with several corners writes the slow clock-to-output into the fast view as well. The views keep their clock tree path arcs. Every figure that passes through the SRAM is an estimate, because the kit gives ``fakeram_256x128`` a typical view only, so every view of the compressor and of the engine, at every corner, is an estimate on the paths through the compressors' SRAMs.
 
-The engine's views (``make views-dcmp``) are written from the functional constraints with the SDC's driving cell left out and the output loads cleared before the parasitics are read, since ``write_timing_model`` would count a driving cell into every arc, the clock's included, and the timer would keep the SDC's load in each output's arrival. Each input arc is therefore taken with an ideal transition at the pin, and each output arc is a table over the load. ``make check-engine-lib`` holds the engine's slow and fast views to flat timing of the routed engine, port by port, with an ideal input transition and the SDC's 10 fF output load: every input's setup and hold and every output's clock-to-output must agree within 10 ps, the hold uncertainty of the specification. An output arc follows its load only along the driver's table and misses the port wire's resistance times the load, so the view reads the outputs early by up to 8.2 ps at FF and 6.1 ps at SS (``m_axis_*``), 5.9 ps on ``s_axis_tready`` and 3.8 ps on the APB outputs, in both revisions; the inputs agree exactly (the hand-off runs at commit aee1556). Keep that margin on the outputs or time them flat.
+The engine's views (``make views-dcmp``) are written from the functional constraints with the SDC's driving cell left out and the output loads cleared before the parasitics are read, since ``write_timing_model`` would count a driving cell into every arc, the clock's included, and the timer would keep the SDC's load in each output's arrival. Each input arc is therefore taken with an ideal transition at the pin, and each output arc is a table over the load. ``make check-engine-lib`` holds the engine's slow and fast views to flat timing of the routed engine, port by port, with an ideal input transition and the SDC's 10 fF output load: every input's setup and hold and every output's clock-to-output must agree within 10 ps, the hold uncertainty of the specification. An output arc follows its load only along the driver's table and misses the port wire's resistance times the load, so the view reads the outputs early by up to 8.2 ps at FF and 6.1 ps at SS (``m_axis_*``), 5.9 ps on ``s_axis_tready`` and 3.8 ps on the APB outputs, in both revisions; the inputs agree exactly (the hand-off runs at commit aee1556). Keep that margin on the outputs or time them flat. The same check compares each clock's clock tree path arcs with the least and the greatest latency of the clock at the registers in flat timing (see Clock insertion at the engine's pins below).
 
 The partitions' views are written with ``set_drive 0`` on the inputs, which does not take back the SDC's driving cell, so their arcs may carry a BUFx4 at each input, the clock's included. This was seen on the engine's view (13 ps on input setup and hold, about 18 ps on outputs at SS) and is not measured on the partitions' views, which both tops were signed off with. ``make check-flat-timing`` times the partitions from their own netlists and parasitics, and passed in both revisions.
 
@@ -173,7 +173,7 @@ The top balances every partition's registers against its own mean arrival, by de
 
 A revision B compressor must match the figures above within 10 ps at SS and at FF. Revision B's compressor reads 323.1 ps at SS and 188.3 ps at FF (+1.3 and +0.9 ps), and on revision B's routed top (fourth round) the partitions' registers run -3.4 to +20.1 ps at SS and -18.4 to +1.5 ps at FF against the top's (``make FLOW_VARIANT=revb check-clock-insertion``).
 
-The chip balances its own tree against the engine's insertion delay, from the engine's ``clk`` and ``pclk`` pins to its registers, the partitions' included. The table gives the arrival at the top's registers (the top balances the partitions' registers to them, as above), measured as the partition figures are, on the routed tops with the flow's parasitics. The ``clk`` rows come from the top's sessions of ``make check-clock-insertion`` (revision A: commit b2287e0's routed top, the ECO'd database that was signed off; revision B: its fourth round). The ``pclk`` rows come from the same sessions run with ``INSERTION_CLOCK=pclk INSERTION_PARTITIONS=`` (no partition has ``pclk``, and the judge, which needs a partition to compare, then stops without a verdict). The engine's Liberty views carry clock tree path arcs, which were not compared with these figures.
+The chip balances its own tree against the engine's insertion delay, from the engine's ``clk`` and ``pclk`` pins to its registers, the partitions' included. The table gives the arrival at the top's registers (the top balances the partitions' registers to them, as above), measured as the partition figures are, on the routed tops with the flow's parasitics. The ``clk`` rows come from the top's sessions of ``make check-clock-insertion`` (revision A: commit b2287e0's routed top, the ECO'd database that was signed off; revision B: its fourth round). The ``pclk`` rows come from the same sessions run with ``INSERTION_CLOCK=pclk INSERTION_PARTITIONS=`` (no partition has ``pclk``, and the judge, which needs a partition to compare, then stops without a verdict). The engine's Liberty views carry the least and the greatest of these arrivals, without derate, as each clock's ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. ``write_timing_model`` ends a clock's tree path at the partitions' clock pins and leaves out the partitions' own trees, which their views carry as arcs of their own: on revision A's engine it wrote ``clk`` at 187 to 219 ps at SS, against 472 to 615 ps at the registers in flat timing (``check-engine-lib`` on those views failed with differences of up to 397 ps at SS and 166 ps at FF; ``pclk``, which reaches no partition, agreed). ``flow/scripts/write_engine_views.tcl`` therefore sets each clock's arcs again from ``report_clock_latency`` with the partitions' internal latency, and ``make check-engine-lib`` holds them to flat timing within its 10 ps bound. Written again on the signed-off databases of both revisions (``make views-dcmp``, then ``make check-engine-lib``, in a make of each revision, with the change that brought this script), the arcs read within +4.8 ps of flat timing at SS and +2.8 ps at FF in revision A, and +4.6 and +2.6 ps in revision B; the arcs run 476.6 to 618.6 ps at SS and 283.4 to 374.4 ps at FF for ``clk`` in revision A, and 479.1 to 620.1 ps and 285.7 to 379.3 ps in revision B.
 
 .. list-table::
    :header-rows: 1

@@ -336,3 +336,13 @@ One row for each run that decided something. WNS and TNS are setup at SS after t
      - 0 routing violations, DRC and LVS passed
      - 87,610 um2 die, 190.8 mW
      - revb-top
+   * - engine views, clock tree path arcs set from the registers' latency (both revisions)
+     - dcmp
+     - Liberty views at SS, FF and typical
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - engine-views

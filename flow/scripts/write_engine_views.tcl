@@ -33,7 +33,51 @@ set corner $::env(CORNERS)
 if { [llength $corner] != 1 } {
   utl::error FLW 952 "write_engine_views: one corner per session, got {$corner}"
 }
-write_timing_model -scene $corner -library_name dcmp_$corner $::env(RESULTS_DIR)/dcmp_$corner.lib
+set view_file $::env(RESULTS_DIR)/dcmp_$corner.lib
+write_timing_model -scene $corner -library_name dcmp_$corner $view_file
+
+# CLOCK TREE PATHS
+# write_timing_model ends each clock's tree path at the partitions' clock
+# pins and leaves out the partitions' own trees, which their views carry as
+# clock tree path arcs: at SS it gave clk 187 to 219 ps, where the registers
+# are reached at about 456 to 578 ps. The arcs of each clock are set again
+# to the least and the greatest latency at its registers, the partitions'
+# internal latency included, without derate as the view's other arcs.
+source $::env(DCMP_SCRIPTS)/clock_latency.tcl
+
+proc set_clock_tree_arcs {file figures} {
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
+  dict for {clock edges} $figures {
+    if { ![dict exists $edges rise] || ![dict exists $edges fall] } {
+      utl::error FLW 955 "write_engine_views: clock $clock lacks a rise or a fall latency"
+    }
+    set start [string first "pin(\"$clock\") \{" $text]
+    if { $start < 0 } {
+      utl::error FLW 956 "write_engine_views: the view has no pin $clock"
+    }
+    set end [string first "\n    \}" $text $start]
+    set segment [string range $text $start $end]
+    foreach {kind index} {min 0 max 1} {
+      set rise [lindex [dict get $edges rise] $index]
+      set fall [lindex [dict get $edges fall] $index]
+      set pattern [format {(timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")([^"]*)("\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")([^"]*)(")} $kind]
+      if { ![regexp $pattern $segment -> head old_rise middle old_fall tail] } {
+        utl::error FLW 957 "write_engine_views: pin $clock has no $kind clock tree path arc"
+      }
+      set segment [regsub $pattern $segment "\\1$rise\\3$fall\\5"]
+      utl::info FLW 958 "$clock $kind clock tree path: rise $old_rise -> $rise, fall $old_fall -> $fall ps"
+    }
+    set text [string replace $text $start $end $segment]
+  }
+  set stream [open $file w]
+  puts -nonewline $stream $text
+  close $stream
+}
+
+unset_timing_derate
+set_clock_tree_arcs $view_file [clock_latencies]
 
 # ABSTRACT
 # Written in one session only. The pin edges are opened as in the

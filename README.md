@@ -35,7 +35,7 @@ Where the figures come from:
 | Compressor clock insertion against revision A's | within 10 ps at SS and FF | interface figures 321.8 and 187.4 ps | 323.1 and 188.3 ps, +1.3 and +0.9 ps off | `make check-clock-insertion` |
 | Clock skew at the partition boundaries | 30 ps (project's bound) | +0.4 to +23.7 ps at SS, -15.3 to +3.9 ps at FF | -3.4 to +20.1 ps at SS, -18.4 to +1.5 ps at FF | `make check-clock-insertion` |
 | Pins on kept edges, revision A against B | none moved | (the reference) | PASS: 2,488 ports in 7 comparisons (engine, compressors and stream partition where each top places them), none moved (`doc/pin_positions.csv`) | `make check-pins` |
-| Engine Liberty against flat timing, port by port at SS and FF | 10 ps (hold uncertainty) | PASS: at most 8.2 ps (outputs) | PASS: at most 8.2 ps (outputs) | `make check-engine-lib` |
+| Engine Liberty against flat timing, port by port and clock tree path arcs at SS and FF | 10 ps (hold uncertainty) | PASS: at most 8.2 ps (outputs), clock tree arcs +4.8 ps | PASS: at most 8.2 ps (outputs), clock tree arcs +4.6 ps | `make check-engine-lib`, runs/engine-views.rst |
 | Channels between partitions | at most 10 um | widest 9.72 um | the same placement | `make check-channels` |
 | Scan shift and four-state reset on the final netlists | pass | pass at every level, 38 chains | pass at every level, 38 chains | `make check-scan-shift check-xprop` |
 | Scan chains | about 1,000 flops at most | compressor 4 x 891, stream 5 x 842 and 1 x 843, top 5 x 931 and 1 x 85 | the same chains | `doc/integration.rst` |
