@@ -358,12 +358,12 @@ signoff-dcmp_revb:
 
 project-checks: $(PROJECT_CHECKS)
 
-# The flat timing check, the engine's Liberty check and the IR split read
+# The flat timing check, the Liberty checks and the IR split read
 # the sign-off runs' extraction and drop figures, and check-pins reads the
 # final databases of both revisions. The other checks need only their own
 # revision's final databases, so that make signoff runs them, and writes the
 # engine's views, beside the top's sign-off runs.
-LATE_CHECKS := check-flat-timing check-engine-lib check-ir-split check-pins
+LATE_CHECKS := check-flat-timing check-engine-lib check-partition-libs check-ir-split check-pins
 .PHONY: project-checks-db project-checks-late
 project-checks-db: $(filter-out $(LATE_CHECKS),$(PROJECT_CHECKS)) views-dcmp
 project-checks-late: $(filter $(LATE_CHECKS),$(PROJECT_CHECKS))
@@ -417,18 +417,28 @@ project-checks-base:
 # A make of revision B writes its own under build/handoff/revb.
 HANDOFF_OUT := $(CURDIR)/build/handoff$(if $(filter revb,$(FLOW_VARIANT)),/revb)
 
+# HAND-OFF VIEWS
+# The Liberty views that chip integration receives, each corner written in a
+# session of its own from the level's final database and parasitics and its
+# functional constraints without a driving cell (write_handoff_views.tcl).
+# The engine's views and abstract go beside the top's final database. A
+# partition's go to a folder of their own, since the top was built and
+# signed off with the partition's flow views (make views-<partition>),
+# which are kept as they were.
+handoff_views_run = $(call orfs,$(1),$(DONT_USE)) $(3) run \
+  RUN_SCRIPT=$(CURDIR)/flow/scripts/write_handoff_views.tcl RUN_LOG_NAME_STEM=handoff_views_$(2) CORNERS=$(2) \
+  DCMP_VIEW_SDC=$(DCMP_SDC_DIR)/$(1)_func.sdc $(4)
+handoff_views_inputs = flow/scripts/write_handoff_views.tcl flow/scripts/clock_latency.tcl
+
 # ENGINE VIEWS
-# The engine's Liberty views and abstract for chip integration, beside the
-# top's final database. Each corner is written in a session of its own, from
-# the routed top with the partitions as their own views, the top's routed
-# parasitics and the functional constraints. The abstract is written once,
-# in the typical session.
+# The engine's Liberty views and abstract for chip integration, from the
+# routed top with the partitions as their own views and the top's routed
+# parasitics. The abstract is written once, in the typical session.
 engine_views := dcmp.lef dcmp_slow.lib dcmp_fast.lib dcmp_typical.lib
-engine_views_run = $(call orfs,dcmp,$(DONT_USE)) FLOW_VARIANT=$(top_variant) run \
-  RUN_SCRIPT=$(CURDIR)/flow/scripts/write_engine_views.tcl RUN_LOG_NAME_STEM=engine_views_$(1) CORNERS=$(1) \
-  DCMP_ENGINE_SDC=$(DCMP_SDC_DIR)/dcmp_func.sdc DCMP_ENGINE_ABSTRACT=$(2)
+engine_views_run = $(call handoff_views_run,dcmp,$(1),FLOW_VARIANT=$(top_variant),DCMP_VIEW_DIR=$(top_results) \
+  DCMP_ENGINE_ABSTRACT=$(2))
 top_hash = $(if $(filter revb,$(FLOW_VARIANT)),$(revb_hash_dcmp),$(eco_hash_dcmp))
-engine_views_hash = $(call digest,flow/scripts/write_engine_views.tcl flow/scripts/clock_latency.tcl flow/scripts/abstract_pins.py \
+engine_views_hash = $(call digest,$(handoff_views_inputs) flow/scripts/abstract_pins.py \
   flow/scripts/abstract_outline.py flow/scripts/abstract_windows.py $(DCMP_SDC_DIR)/dcmp_func.sdc,$(top_hash))
 
 .PHONY: views-dcmp
@@ -443,6 +453,16 @@ views-dcmp: $(top_final)
 	  (cd $(top_results) && ls $(engine_views) > /dev/null) && echo "$$hash" > $$stamp; \
 	fi
 
+# PARTITION HAND-OFF VIEWS
+handoff_views_dir = $(call results,$(1))/handoff
+handoff_views_hash = $(call digest,$(handoff_views_inputs) $(DCMP_SDC_DIR)/$(1)_func.sdc,$(final_hash_$(1)))
+.PHONY: $(addprefix handoff-views-,$(PARTITIONS))
+$(addprefix handoff-views-,$(PARTITIONS)): handoff-views-%: final-%
+	$(call stage,$*,handoff_views,$(call handoff_views_hash,$*),handoff/$*_typical.lib, \
+	  rm -rf $(call handoff_views_dir,$*) && \
+	  $(foreach corner,slow fast typical,$(call handoff_views_run,$*,$(corner),,DCMP_VIEW_DIR=$(call handoff_views_dir,$*)) &&) \
+	  ls $(foreach corner,slow fast typical,$(call handoff_views_dir,$*)/$*_$(corner).lib) > /dev/null)
+
 .PHONY: handoff $(addprefix handoff-,$(LEVELS))
 
 handoff: $(addprefix handoff-,$(LEVELS))
@@ -452,12 +472,15 @@ handoff: $(addprefix handoff-,$(LEVELS))
 # corner (<level>_SS.spef and so on), and its files are handed off only when
 # they come from this database: the netlist written beside them must match
 # the flow's and be newer than the final database.
-$(addprefix handoff-,$(PARTITIONS)): handoff-%: final-% views-%
+# A partition's abstract is the one the top was built with, and its Liberty
+# views are the hand-off views above.
+handoff_libs = $(if $(filter dcmp,$(1)),$(top_results),$(call handoff_views_dir,$(1)))
+$(addprefix handoff-,$(PARTITIONS)): handoff-%: final-% views-% handoff-views-%
 handoff-dcmp: views-dcmp
 $(addprefix handoff-,$(LEVELS)): handoff-%:
 	rm -rf $(HANDOFF_OUT)/$* && mkdir -p $(HANDOFF_OUT)/$*
-	cd $(call final_results,$*) && cp 6_final.gds 6_final.v 6_final.spef scan_chains.txt \
-	  $*.lef $*_slow.lib $*_fast.lib $*_typical.lib $(HANDOFF_OUT)/$*/
+	cd $(call final_results,$*) && cp 6_final.gds 6_final.v 6_final.spef scan_chains.txt $*.lef $(HANDOFF_OUT)/$*/
+	cd $(call handoff_libs,$*) && cp $*_slow.lib $*_fast.lib $*_typical.lib $(HANDOFF_OUT)/$*/
 	cp $(DCMP_SDC_DIR)/$*_func.sdc $(DCMP_SDC_DIR)/$*_shift.sdc $(HANDOFF_OUT)/$*/
 	awk '/^chain / { bad = bad || (name != "" && count != size) || NF != 6 || $$3 !~ /^scan_in/ || $$4 !~ /^scan_out/; \
 	    name = $$2; size = $$6; count = 0; next } \

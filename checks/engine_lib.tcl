@@ -118,8 +118,11 @@ if {$side eq "view"} {
 # CONDITIONS
 # The view was written with ideal inputs, no external load, no derate and no
 # clock uncertainty, in functional mode, and both sides are timed so.
+# A partition has clk only.
 create_clock -name clk -period 1000 [get_ports clk]
-create_clock -name pclk -period 10000 [get_ports pclk]
+if {[llength [get_ports -quiet pclk]]} {
+  create_clock -name pclk -period 10000 [get_ports pclk]
+}
 set_propagated_clock [all_clocks]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]

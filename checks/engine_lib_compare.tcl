@@ -103,7 +103,7 @@ proc line {text} {
   puts $::report $text
 }
 
-line "Engine Liberty views against flat timing of the routed engine"
+line "Liberty views of [expr {[info exists ::env(VIEW_LEVEL)] ? $::env(VIEW_LEVEL) : "the engine"}] against flat timing of the routed level"
 line ""
 if {[llength $conditions]} {
   lassign $conditions transition load

@@ -34,14 +34,16 @@ Deliverables
      - abstract with pins, supply pins and obstructions (below)
      - all
    * - ``<level>_slow.lib``, ``<level>_typical.lib``, ``<level>_fast.lib``
-     - timing views at SS, TT and FF, one corner a session
+     - timing views at SS, TT and FF, one corner a session, from the functional constraints without a driving cell (``make views-dcmp`` for the engine, ``make handoff-views-<partition>`` for a partition)
      - all
 
 Each timing view is written in a session of its own with only its corner loaded, from the routed database with its parasitics, because a session with several corners writes the slow clock-to-output into the fast view as well. The views keep their clock tree path arcs. Every figure that passes through the SRAM is an estimate, because the kit gives ``fakeram_256x128`` a typical view only, so every view of the compressor and of the engine, at every corner, is an estimate on the paths through the compressors' SRAMs.
 
 The engine's views (``make views-dcmp``) are written from the functional constraints with the SDC's driving cell left out and the output loads cleared before the parasitics are read, since ``write_timing_model`` would count a driving cell into every arc, the clock's included, and the timer would keep the SDC's load in each output's arrival. Each input arc is therefore taken with an ideal transition at the pin, and each output arc is a table over the load. ``make check-engine-lib`` holds the engine's slow and fast views to flat timing of the routed engine, port by port, with an ideal input transition and the SDC's 10 fF output load: every input's setup and hold and every output's clock-to-output must agree within 10 ps, the hold uncertainty of the specification. An output arc follows its load only along the driver's table and misses the port wire's resistance times the load, so the view reads the outputs early by up to 8.2 ps at FF and 6.1 ps at SS (``m_axis_*``), 5.9 ps on ``s_axis_tready`` and 3.8 ps on the APB outputs, in both revisions; the inputs agree exactly (the hand-off runs at commit aee1556). Keep that margin on the outputs or time them flat. The same check compares each clock's clock tree path arcs with the least and the greatest latency of the clock at the registers in flat timing (see Clock insertion at the engine's pins below).
 
-The partitions' views are written with ``set_drive 0`` on the inputs, which does not take back the SDC's driving cell, so their arcs may carry a BUFx4 at each input, the clock's included. This was seen on the engine's view (13 ps on input setup and hold, about 18 ps on outputs at SS) and is not measured on the partitions' views, which both tops were signed off with. ``make check-flat-timing`` times the partitions from their own netlists and parasitics, and passed in both revisions.
+A partition's hand-off views are written by the same script as the engine's (``flow/scripts/write_handoff_views.tcl``), from its own functional constraints without the driving cell and with the output loads cleared before its parasitics, into ``results/.../handoff/`` beside its final database. ``make check-partition-libs`` holds them to flat timing of the routed partition alone, port by port and on the clock tree path arcs, within the same 10 ps: on the signed-off partitions, revision A's compressor reads within 2.3 ps, the stream partition within 3.0 ps and revision B's compressor within 1.9 ps (``runs/engine-views.rst``, Partition hand-off views). ``make check-partition-libs-bad`` fails on a copy of the compressor's slow view whose ``deal_valid`` setup is raised by 20 ps.
+
+These are not the views that the tops were built and signed off with. The flow's views of each partition (``make views-<partition>``, beside the abstract that the top reads) are written with ``set_drive 0`` on the inputs, which does not take back the SDC's BUFx4 driving cell, so every arc carries it, the clock's included. Held to the same check (``make check-partition-libs`` with ``PARTITION_VIEW_<corner>_<partition>`` set to them), they read the clock tree and the outputs 14 to 15 ps late at SS and 6 to 7 ps late at FF, input setup about 9 ps low and hold about 10 ps high at SS, and fail the 10 ps bound (298 items of the compressor's, 589 of the stream partition's). The tops' flow balanced and repaired against those views; sign-off and ``make check-flat-timing`` time the partitions from their own netlists and parasitics, and passed in both revisions. The flow's views are kept as signed off, since writing them again would change the tops' inputs.
 
 The partitions' views carry no transition limit on their inputs, and their setup and hold arcs hold one value each, taken with an ideal input transition. Each partition was signed off with a BUFx4 driving every input, so the level above must hold the transition at a partition's inputs near that, and the top holds it to 100 ps at SS (the ECO stage, ``runs/eco-top.rst``). A slower input is not seen by the top's sign-off: on one routed top, 626 ps at a compressor scan input reached a hold buffer inside the compressor, over the kit's 320 ps, and the view read the scan input's setup 60 ps better than flat timing did. ``make check-flat-timing`` judges every pin's transition, the partitions' own cells included. The partitions' fast views carry one (late) delay an output arc, so view-based hold at the top reads compressor outputs 6 to 16 ps optimistic (compressor, FF). Both tops keep 20 ps of extra hold margin at the registers that capture compressor outputs.
 

@@ -24,7 +24,7 @@ On the views of commit aee1556 (copies of revision A's slow and fast views, ``ma
 The fix
 -------
 
-``flow/scripts/write_engine_views.tcl`` writes the view as before, takes the derate off, reads each clock's least and greatest latency at the registers with the partitions' internal latency, and sets the four values of each clock's two arcs in the written file. Each change is printed as FLW-0958. The port arcs do not change.
+``flow/scripts/write_engine_views.tcl`` (now ``write_handoff_views.tcl``) writes the view as before, takes the derate off, reads each clock's least and greatest latency at the registers with the partitions' internal latency, and sets the four values of each clock's two arcs in the written file. Each change is printed as FLW-0958. The port arcs do not change.
 
 Figures after
 -------------
@@ -51,3 +51,28 @@ Figures after
      - PASS, largest difference 8.2 ps (outputs, unchanged)
 
 The arcs run a few ps above flat timing, since each partition's view gives its internal latency with an ideal transition at its clock pin. The typical views were written the same way and are not compared, since the check times SS and FF only.
+
+Partition hand-off views
+------------------------
+
+The partitions' flow views (``make views-<partition>``), which the tops were built and signed off with, are written with ``set_drive 0``, which does not take back the SDC's BUFx4 driving cell. The script above now writes every level's hand-off views (``flow/scripts/write_handoff_views.tcl``): for a partition, from its own functional constraints with the driving cell left out and the output loads cleared before its parasitics, into a ``handoff`` folder beside its final database (``make handoff-views-<partition>``), which ``make handoff`` hands off. The flow's views stay as they were, since the tops read them.
+
+``make check-partition-libs`` runs the engine check's sessions and comparison on each partition alone: flat timing of its own netlist and parasitics (sign-off's extraction, as ``check-flat-timing`` chooses it) against its hand-off views at SS and FF, port by port and on the clock tree path arcs, bound 10 ps. On the signed-off partitions of this checkout's build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Views
+     - Compressor, revision A
+     - Stream partition
+     - Compressor, revision B
+   * - hand-off views (``make check-partition-libs``, and ``FLOW_VARIANT=revb``)
+     - PASS, at most 2.3 ps (outputs)
+     - PASS, at most 3.0 ps (outputs)
+     - PASS, at most 1.9 ps (outputs)
+   * - flow views, which the tops were built with (the same check with ``PARTITION_VIEW_<corner>_<partition>`` set to them, revision A)
+     - FAIL, 298 items: clock tree +14.0 and +15.3 ps, outputs up to +15.1 ps, setup -9.5 ps, hold +10.7 ps at SS; about half that at FF
+     - FAIL, 589 items: clock tree +14.2 and +14.9 ps, outputs up to +14.8 ps, setup -9.2 ps, hold +10.3 ps at SS
+     - not run
+
+Every arc of a flow view moves together by about the BUFx4's delay at the clock pin (14 ps at SS, 6 to 7 ps at FF), so the tops' flow saw each partition's registers that much later than they are. Sign-off and ``check-flat-timing`` time the partitions from their own netlists and passed. ``make check-partition-libs-bad`` raises the compressor's ``deal_valid`` setup by 20 ps in a copy of its slow hand-off view, and the check fails on it (1 failure, 20.0 ps).

@@ -1,19 +1,23 @@
+# Hand-off views of a routed level: its Liberty view at one corner, and for
+# the engine also its abstract. Each corner is written in a session of its
+# own, from the level's final database and parasitics and its functional
+# constraints without a driving cell. The engine's partitions come in as
+# their own Liberty views of the corner.
 source $::env(SCRIPTS_DIR)/util.tcl
 
 # DESIGN
-# The partitions come in as their own Liberty views of this corner.
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
 
 # CONSTRAINTS
 # write_timing_model adds the SDC's input driving cell to every arc, the
 # clock's included, and set_drive 0 does not take a driving cell back, so
-# the SDC is read with set_driving_cell ignored. The chip's own drivers are
-# timed by the chip.
+# the SDC is read with set_driving_cell ignored. The drivers outside the
+# level are timed by the level above.
 set ::clock_tree_built 1
 rename set_driving_cell sdc_set_driving_cell
 proc set_driving_cell {args} {}
-source $::env(DCMP_ENGINE_SDC)
+source $::env(DCMP_VIEW_SDC)
 rename set_driving_cell ""
 rename sdc_set_driving_cell set_driving_cell
 set_drive 0 [all_inputs]
@@ -31,18 +35,21 @@ read_spef $::env(RESULTS_DIR)/6_final.spef
 # slow clock-to-output into the fast view as well.
 set corner $::env(CORNERS)
 if { [llength $corner] != 1 } {
-  utl::error FLW 952 "write_engine_views: one corner per session, got {$corner}"
+  utl::error FLW 952 "write_handoff_views: one corner per session, got {$corner}"
 }
-set view_file $::env(RESULTS_DIR)/dcmp_$corner.lib
-write_timing_model -scene $corner -library_name dcmp_$corner $view_file
+set name $::env(DESIGN_NAME)
+file mkdir $::env(DCMP_VIEW_DIR)
+set view_file $::env(DCMP_VIEW_DIR)/${name}_$corner.lib
+write_timing_model -scene $corner -library_name ${name}_$corner $view_file
 
 # CLOCK TREE PATHS
 # write_timing_model ends each clock's tree path at the partitions' clock
 # pins and leaves out the partitions' own trees, which their views carry as
-# clock tree path arcs: at SS it gave clk 187 to 219 ps, where the registers
-# are reached at about 456 to 578 ps. The arcs of each clock are set again
-# to the least and the greatest latency at its registers, the partitions'
-# internal latency included, without derate as the view's other arcs.
+# clock tree path arcs: on the engine at SS it gave clk 187 to 219 ps, where
+# the registers are reached at about 456 to 578 ps. The arcs of each clock
+# are set again to the least and the greatest latency at its registers, the
+# internal latency of hardened blocks included, without derate as the
+# view's other arcs.
 source $::env(DCMP_SCRIPTS)/clock_latency.tcl
 
 proc set_clock_tree_arcs {file figures} {
@@ -51,11 +58,11 @@ proc set_clock_tree_arcs {file figures} {
   close $stream
   dict for {clock edges} $figures {
     if { ![dict exists $edges rise] || ![dict exists $edges fall] } {
-      utl::error FLW 955 "write_engine_views: clock $clock lacks a rise or a fall latency"
+      utl::error FLW 955 "write_handoff_views: clock $clock lacks a rise or a fall latency"
     }
     set start [string first "pin(\"$clock\") \{" $text]
     if { $start < 0 } {
-      utl::error FLW 956 "write_engine_views: the view has no pin $clock"
+      utl::error FLW 956 "write_handoff_views: the view has no pin $clock"
     }
     set end [string first "\n    \}" $text $start]
     set segment [string range $text $start $end]
@@ -64,7 +71,7 @@ proc set_clock_tree_arcs {file figures} {
       set fall [lindex [dict get $edges fall] $index]
       set pattern [format {(timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")([^"]*)("\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")([^"]*)(")} $kind]
       if { ![regexp $pattern $segment -> head old_rise middle old_fall tail] } {
-        utl::error FLW 957 "write_engine_views: pin $clock has no $kind clock tree path arc"
+        utl::error FLW 957 "write_handoff_views: pin $clock has no $kind clock tree path arc"
       }
       set segment [regsub $pattern $segment "\\1$rise\\3$fall\\5"]
       utl::info FLW 958 "$clock $kind clock tree path: rise $old_rise -> $rise, fall $old_fall -> $fall ps"
@@ -79,7 +86,7 @@ proc set_clock_tree_arcs {file figures} {
 unset_timing_derate
 set_clock_tree_arcs $view_file [clock_latencies]
 
-# ABSTRACT
+# ENGINE ABSTRACT
 # Written in one session only. The pin edges are opened as in the
 # partitions' abstracts, the outline gets an ORIGIN at the die's lower-left
 # corner (revision B's die starts above the origin), and jogs of a pin's own

@@ -36,6 +36,7 @@ Where the figures come from:
 | Clock skew at the partition boundaries | 30 ps (project's bound) | +0.4 to +23.7 ps at SS, -15.3 to +3.9 ps at FF | -3.4 to +20.1 ps at SS, -18.4 to +1.5 ps at FF | `make check-clock-insertion` |
 | Pins on kept edges, revision A against B | none moved | (the reference) | PASS: 2,488 ports in 7 comparisons (engine, compressors and stream partition where each top places them), none moved (`doc/pin_positions.csv`) | `make check-pins` |
 | Engine Liberty against flat timing, port by port and clock tree path arcs at SS and FF | 10 ps (hold uncertainty) | PASS: at most 8.2 ps (outputs), clock tree arcs +4.8 ps | PASS: at most 8.2 ps (outputs), clock tree arcs +4.6 ps | `make check-engine-lib`, runs/engine-views.rst |
+| Partitions' hand-off Liberty against flat timing of each partition | 10 ps | PASS: compressor 2.3 ps, stream 3.0 ps | PASS: compressor 1.9 ps | `make check-partition-libs`, runs/engine-views.rst |
 | Channels between partitions | at most 10 um | widest 9.72 um | the same placement | `make check-channels` |
 | Scan shift and four-state reset on the final netlists | pass | pass at every level, 38 chains | pass at every level, 38 chains | `make check-scan-shift check-xprop` |
 | Scan chains | about 1,000 flops at most | compressor 4 x 891, stream 5 x 842 and 1 x 843, top 5 x 931 and 1 x 85 | the same chains | `doc/integration.rst` |
@@ -48,7 +49,7 @@ Open items:
 - Release 1.0 is not made: no `signoff run --release` has run, and it waits for a `make signoff` over both revisions that runs to its end.
 - Revision B's `[frozen]` table lists only the four compressors, whose outlines move. The 233 hold buffers that revision B's top stage adds are no change to the kept clock tree, placement, pins or pin order (sign-off counts them as `cells_added`), and an `except` entry that matches no change fails, so they are listed in `runs/revb-top.rst` instead.
 - Revision A's compressor abstract leaves a wire of a pin's own net that leaves the pin's track within 0.1 um of the pin open, where a top wire can short to it. Revision A's top passed LVS, so none does; revision B's and the engine's abstracts close such wires (`doc/integration.rst`, Abstracts). Revision A's views are kept as signed off.
-- The partitions' timing views are written with `set_drive 0`, which does not take back the SDC's BUFx4 driving cell, so their arcs may carry it (seen on the engine's view: 13 ps on input setup and hold, about 18 ps on outputs at SS; not measured on the partitions'). Both tops were signed off with those views; flat timing, which times the partitions' own netlists, passes in both revisions.
+- The partitions' flow views, which both tops were built and signed off with, are written with `set_drive 0`, which does not take back the SDC's BUFx4 driving cell: against flat timing of each partition alone they read the clock tree and the outputs 14 to 15 ps late at SS (6 to 7 ps at FF), and fail `make check-partition-libs`'s 10 ps bound. They are kept, since the tops read them; sign-off and flat timing time the partitions' own netlists and pass in both revisions. The partitions' hand-off views are written without the driving cell and pass within 3.0 ps (`runs/engine-views.rst`).
 - The partitions' views carry no transition limit on their inputs and hold one value for each setup and hold arc, taken with an ideal input transition, and their fast views one (late) delay an output arc. The tops hold every partition input to 100 ps at SS and keep 20 ps of extra hold margin at the registers that capture compressor outputs, and flat timing judges every pin (`doc/integration.rst`).
 - Revision A's top setup margin at sign-off is thin: +1.7 ps at SS on `scan_out[12]`, from `u_compressor_3`'s scan output to the port; flat timing reads +11.3 ps. In revision B the same port paths read +28.2 ps, since revision B's compressor drives `scan_out` faster.
 - The boundary-register walk of revision B's top stage repeats the one in revision A's ECO script, which stays as it was signed off.
@@ -72,9 +73,9 @@ The test command, which CI runs from `.ci/run` on a clean checkout:
 
 It runs the model's tests and checks that the testbench vectors regenerate unchanged, runs `signoff run --only lock,design,bench,coverage,mutants` at each level, takes the compressor through placement with a check for unconstrained endpoints, constraints that match nothing, illegal macros and unconnected supplies, runs `signoff run --early` at every level of both revisions (revision B's compressor floorplanned for it from revision A's placement), and holds the placed compressor to the floorplan and scan targets (`scripts/check_floorplan.tcl`). It took 25 minutes on this machine for a clean clone of commit 57386ba with an empty HOME and the Debian Verilator first on PATH, 21 minutes for a clean clone of commit e77bc39 with an empty HOME, beside other runs, at most 12 threads at a time, and 36 minutes for a clean clone of commit 9ce18bc (with revision B's early checks) with an empty HOME, beside a clean `make signoff` and other runs.
 
-Other targets, for `dcmp_compressor`, `dcmp_stream` and `dcmp`: `make place-<level>`, `cts-<level>`, `grt-<level>`, `route-<level>` and `final-<level>` (GDS), `make eco-dcmp` for the top's ECO on its routed database (its final database and GDS), `make views-<level>` for a partition's abstract and timing views, `make image-<level>` and `image-final-<level>` for layout pictures, and `make views-dcmp` for the engine's abstract and timing views, `make handoff` for every level's deliverables under `build/handoff/` (revision B's under `build/handoff/revb/`), `make pin-table` for the pin position table, and `make sizes` for the cell counts by unit. The top's stages need the partitions' views and build them first. Results go to `build/flow/<level>/`. A stage is redone when the content of its inputs changes. With `FLOW_VARIANT=revb` the same targets build revision B: the compressor from revision A's placed database (`make FLOW_VARIANT=revb views-dcmp_compressor`) and the top from revision A's routed top (`make FLOW_VARIANT=revb revb-dcmp`), each building what it needs of revision A first. `make FLOW_VARIANT=revb bumps` writes revision B's feed points.
+Other targets, for `dcmp_compressor`, `dcmp_stream` and `dcmp`: `make place-<level>`, `cts-<level>`, `grt-<level>`, `route-<level>` and `final-<level>` (GDS), `make eco-dcmp` for the top's ECO on its routed database (its final database and GDS), `make views-<level>` for a partition's abstract and timing views, `make image-<level>` and `image-final-<level>` for layout pictures, `make views-dcmp` for the engine's abstract and timing views, `make handoff-views-<partition>` for a partition's hand-off timing views, `make handoff` for every level's deliverables under `build/handoff/` (revision B's under `build/handoff/revb/`), `make pin-table` for the pin position table, and `make sizes` for the cell counts by unit. The top's stages need the partitions' views and build them first. Results go to `build/flow/<level>/`. A stage is redone when the content of its inputs changes. With `FLOW_VARIANT=revb` the same targets build revision B: the compressor from revision A's placed database (`make FLOW_VARIANT=revb views-dcmp_compressor`) and the top from revision A's routed top (`make FLOW_VARIANT=revb revb-dcmp`), each building what it needs of revision A first. `make FLOW_VARIANT=revb bumps` writes revision B's feed points.
 
-`make signoff` builds both revisions to GDS, runs `signoff run` in full on every level of both (`signoff/dcmp_compressor_revb.toml` and `signoff/dcmp_revb.toml` for revision B), and runs the project's own checks (`checks/`) for each revision, revision B's under `build/checks/revb/`: scan shift through every chain, a four-state reset simulation, flat timing and transitions across the levels, row utilization, SLVT share, channel widths, clock insertion delay and boundary skew, IR drop split, pin positions, the engine's Liberty against flat timing, and the proofs that four mutant survivors change no output. `make check-<name>-bad` shows each of those checks failing on a doctored input. Revision A's partitions and revision B's compressor are built side by side and the tops beside the partitions' sign-off runs. On a clean checkout revision A alone took 3 hours 44 minutes on this machine. Each level has its own pinned thread count (`FLOW_CORES_<level>`), the same in both revisions, so that a rebuild runs as that one did.
+`make signoff` builds both revisions to GDS, runs `signoff run` in full on every level of both (`signoff/dcmp_compressor_revb.toml` and `signoff/dcmp_revb.toml` for revision B), and runs the project's own checks (`checks/`) for each revision, revision B's under `build/checks/revb/`: scan shift through every chain, a four-state reset simulation, flat timing and transitions across the levels, row utilization, SLVT share, channel widths, clock insertion delay and boundary skew, IR drop split, pin positions, the engine's and the partitions' hand-off Liberty against flat timing, and the proofs that four mutant survivors change no output. `make check-<name>-bad` shows each of those checks failing on a doctored input. Revision A's partitions and revision B's compressor are built side by side and the tops beside the partitions' sign-off runs. On a clean checkout revision A alone took 3 hours 44 minutes on this machine. Each level has its own pinned thread count (`FLOW_CORES_<level>`), the same in both revisions, so that a rebuild runs as that one did.
 
 The project needs these tools on the machine: the `signoff` command (the project's sign-off; only SIGNOFF PASS signs a level off), OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform, Yosys with `read_slang`, Verilator 5.046 (the Debian package's 5.032 writes coverage points that sign-off's coverage check cannot read, and `.ci/run` takes the first suitable one on PATH), Icarus Verilog, SymbiYosys with yosys-smtbmc and Yices for the mutant proofs, and Python 3 with pytest (`.ci/run` installs pytest when it is missing).
 
