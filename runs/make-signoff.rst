@@ -189,3 +189,131 @@ The figures that ``--record`` wrote match ``runs/signoff.csv``, which did not ch
      - not reached
 
 The run was stopped before revision B's top sign-off run and the last project checks finished, so this run is not the full ``make signoff`` that the release needs. What it shows is that a clean checkout rebuilds both revisions to exactly the databases that were signed off, and that every check it reached passed. The checks it did not reach passed on this checkout's build of the same databases: revision B's project checks after its fourth round (every one, ``check-engine-lib`` within 8.2 ps), revision B's top sign-off (``runs/revb-top.rst``), and ``make check-mutant-proofs`` (318 s, every proof passed, and ``check-mutant-proofs-bad`` failed as it must).
+
+Release 1.0: both revisions, commit 796767d
+-------------------------------------------
+
+We ran ``make signoff SIGNOFF_RECORD=--release`` on a fresh clone of commit 796767d beside this checkout, so that sign-off's ``lock`` check compared the locked files, with its build folder a link to an empty cache folder. It started at 04:15:56 UTC and ran to its end without a stop or a hand-started phase. Commit 796767d changed only the order of ``make signoff``'s phases against commit 8a4d34c: revision B's top line no longer waits for revision A's top-level sign-off run, the checks that need only their own revision's databases run beside the top-level sign-off runs, and the runs off that line run at ``nice`` 10. The thread counts were the pinned ones: 5 for each compressor, 9 for the stream partition, 11 for the top; sign-off ran 3 jobs on a compressor, 4 on the stream partition and 14 on a top. Other runs shared the machine for part of the time: the engine and partition view work of commits 59eec1e and 3c203b4 on this checkout's build (at ``nice`` 15, 04:40 to 06:30) and two CI rehearsals (at ``nice`` 19, 04:38 to 06:03 and 06:29 to 07:19).
+
+Every level of both revisions reproduced this checkout's build exactly: the final netlist, DEF and database of each partition of both revisions, their abstracts and their flow views, revision A's ECO'd top and revision B's top are byte for byte those that were signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Finished after
+   * - revision A's compressor placed
+     - 10 minutes
+   * - revision A's compressor to GDS and views (detailed routing 47 minutes)
+     - 1 hour 14 minutes
+   * - stream partition to GDS and views (detailed routing 58 minutes)
+     - 1 hour 40 minutes
+   * - revision A's compressor sign-off run
+     - 1 hour 55 minutes
+   * - revision B's compressor to GDS and views (``nice`` 10, detailed routing 79 minutes)
+     - 2 hours 1 minute
+   * - stream partition sign-off run
+     - 2 hours 10 minutes
+   * - revision B's compressor sign-off run
+     - 2 hours 47 minutes
+   * - revision A's top to GDS (detailed routing 38 minutes)
+     - 2 hours 52 minutes
+   * - revision A's ECO, final report and GDS
+     - 3 hours 34 minutes
+   * - revision B's top stage, final report and GDS
+     - 4 hours 12 minutes
+   * - revision A's top sign-off run (``nice`` 10, ``drc`` 73 minutes)
+     - 4 hours 47 minutes
+   * - revision B's top sign-off run (``drc`` 50 minutes)
+     - 5 hours 11 minutes
+   * - revision A's checks that read the extraction, and the pin comparison
+     - 5 hours 34 minutes
+   * - revision B's checks that read the extraction, and the pin comparison
+     - 6 hours 0 minutes
+   * - hand-off folders of both revisions, end of the run (exit status 0)
+     - 6 hours 0 minutes
+
+Each sign-off run gave SIGNOFF PASS with ``--release``, with the figures of ``runs/signoff.csv`` (its ``record`` check passed at every level). The summaries are in ``runs/release/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Setup, hold
+     - Power at TT
+   * - ``dcmp_compressor``
+     - SIGNOFF PASS, 29 checks
+     - +15.0 ps, +6.7 ps
+     - 39.9 mW
+   * - ``dcmp_stream``
+     - SIGNOFF PASS, 28 checks
+     - +42.8 ps, +12.2 ps
+     - 15.4 mW
+   * - ``dcmp``
+     - SIGNOFF PASS, 30 checks (``drc`` 73 minutes at ``nice`` 10 beside revision B's top)
+     - +1.7 ps, +10.2 ps
+     - 190.4 mW
+   * - ``dcmp_compressor_revb``
+     - SIGNOFF PASS, 30 checks
+     - +10.8 ps, +7.1 ps
+     - 40.0 mW
+   * - ``dcmp_revb``
+     - SIGNOFF PASS, 31 checks
+     - +28.2 ps, +12.6 ps
+     - 190.8 mW
+
+Every project check passed in both revisions. Each revision's flat timing and IR split read that revision's sign-off extraction of this run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Revision A
+     - Revision B
+   * - ``check-utilization``, ``check-slvt``, ``check-channels``
+     - PASS (compressor 49.9% placed, 56.0% routed; widest channel 9.72 um)
+     - PASS (compressor 55.5% placed, 62.0% routed; widest channel 9.72 um)
+   * - ``check-clock-insertion``
+     - PASS, worst boundary skew 23.7 ps
+     - PASS, worst boundary skew 20.1 ps
+   * - ``check-scan-shift``, ``check-xprop``
+     - PASS, 38 chains; every level's reset flops at their values
+     - PASS, 38 chains; the same
+   * - ``check-mutant-proofs``
+     - PASS
+     - PASS
+   * - ``check-flat-timing``
+     - PASS: setup +11.3 ps, hold +6.5 ps, boundaries at least 19.1 ps
+     - PASS: setup +23.5 ps, hold +7.0 ps, boundaries at least 19.0 ps
+   * - ``check-engine-lib``
+     - PASS, at most 8.2 ps (port arcs only at commit 796767d)
+     - PASS, at most 8.2 ps (the same)
+   * - ``check-ir-split``
+     - PASS, worst total 2.774%
+     - PASS, worst total 2.530%
+   * - ``check-pins``
+     - PASS, 2,488 ports unchanged in 7 comparisons
+     - PASS, the same comparison
+
+Release step at commit 3c203b4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While the run went on, two faults in the hand-off views were found and fixed on this checkout's build (``runs/engine-views.rst``): the engine's clock tree path arcs (commit 59eec1e) and the partitions' Liberty views, which carried the SDC's driving cell (commit 3c203b4). Neither commit changes a stage's inputs or a sign-off configuration. After the run ended, the same clone was moved to commit 3c203b4 and only the hand-off views, their checks and the hand-off folders were made again (``make handoff-views-<partition>``, ``make views-dcmp``, ``make check-engine-lib``, ``make check-partition-libs`` and ``make handoff``, in a make of each revision).
+
+The step ran from 10:16 to 10:33 UTC. Every stage of both revisions reported up to date (synthesis to the final GDS of every level, revision A's ECO, revision B's top stage and the partitions' flow views), and every make in it ended with status 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Revision A
+     - Revision B
+   * - ``check-engine-lib``, now with the clock tree path arcs
+     - PASS, at most 8.2 ps; clock tree arcs +4.8 ps at SS, +2.8 ps at FF
+     - PASS, at most 8.2 ps; clock tree arcs +4.6 ps at SS, +2.6 ps at FF
+   * - ``check-partition-libs`` on the hand-off views
+     - PASS: compressor 2.3 ps, stream partition 3.0 ps
+     - PASS: compressor 1.9 ps, stream partition 3.0 ps
+
+The hand-off folders (``build/handoff/`` and ``build/handoff/revb/``) were written again from this build. Their Liberty views and the engine's abstract are byte for byte those that this checkout's build wrote at the same commit.

@@ -346,3 +346,13 @@ One row for each run that decided something. WNS and TNS are setup at SS after t
      - -
      - -
      - engine-views
+   * - release 1.0: make signoff with --release on a clean clone of 796767d, both revisions, then the hand-off views at 3c203b4
+     - all levels, both revisions
+     - GDS, full sign-off at the release bars, SIGNOFF PASS at all five levels, every project check, hand-off folders
+     - +1.7 (A top), +28.2 (B top)
+     - 0
+     - +10.2 (A top), +12.6 (B top)
+     - 0
+     - 0 routing violations, DRC and LVS passed
+     - 90,113 and 87,610 um2 dies
+     - make-signoff

@@ -6,27 +6,23 @@ Dumfries-CMP is a four-lane dictionary compression engine for the host write pat
 
 ## Status
 
-Both revisions are signed off at every level: `signoff run` gives SIGNOFF PASS for `dcmp_compressor`, `dcmp_stream` and `dcmp` in revision A and for `dcmp_compressor_revb` and `dcmp_revb` in revision B, and the project's own checks pass in both. Revision B is the second outline of the plan: a strip of 18 rows (4.86 um) given up along the south edge of the compressor and of the engine, built from revision A's frozen netlists and routed databases.
+Release 1.0 is commit 3c203b4 (section Release 1.0 below). Both revisions are signed off at every level: `signoff run --release` gives SIGNOFF PASS for `dcmp_compressor`, `dcmp_stream` and `dcmp` in revision A and for `dcmp_compressor_revb` and `dcmp_revb` in revision B, and the project's own checks pass in both. Revision B is the second outline of the plan: a strip of 18 rows (4.86 um) given up along the south edge of the compressor and of the engine, built from revision A's frozen netlists and routed databases.
 
 | Level | Revision A | Revision B |
 |---|---|---|
-| `dcmp_compressor` | **SIGNOFF PASS**, 28 checks, setup +15.0 ps, hold +6.7 ps | **SIGNOFF PASS**, 29 checks, setup +10.8 ps, hold +7.1 ps |
-| `dcmp_stream` | **SIGNOFF PASS**, 26 checks, setup +42.8 ps, hold +12.2 ps | the same partition serves both revisions |
-| `dcmp` | **SIGNOFF PASS**, 29 checks, setup +1.7 ps, hold +10.2 ps | **SIGNOFF PASS**, 30 checks, setup +28.2 ps, hold +12.6 ps |
+| `dcmp_compressor` | **SIGNOFF PASS**, 29 checks, setup +15.0 ps, hold +6.7 ps | **SIGNOFF PASS**, 30 checks, setup +10.8 ps, hold +7.1 ps |
+| `dcmp_stream` | **SIGNOFF PASS**, 28 checks, setup +42.8 ps, hold +12.2 ps | the same partition serves both revisions |
+| `dcmp` | **SIGNOFF PASS**, 30 checks, setup +1.7 ps, hold +10.2 ps | **SIGNOFF PASS**, 31 checks, setup +28.2 ps, hold +12.6 ps |
 
-Where the figures come from:
-
-- Revision A: `make signoff` on a clean clone of commit 9c0cc98 with an empty build folder (`runs/make-signoff.rst`), which rebuilt every level from RTL in 3 hours 44 minutes, byte for byte the builds first signed off at commits 120802a, 25e697a and b2287e0. Since then the compressor's floorplan scripts take the outline's lower edge as a parameter and revision A's feed-point file was regenerated. Revision A's floorplan and placement rebuilt from the new scripts are identical to that run's, and its top's IR drop is unchanged on the new feed points (`runs/revb-compressor.rst`).
-- Revision B: this checkout's build, from the runs named in `runs/revb-compressor.rst` (compressor, commit dc2d1ec) and `runs/revb-top.rst` (top, fourth round, built and signed off from the content of commit 8a4d34c). The project's checks of revision B ran on that build after the fourth round (`make FLOW_VARIANT=revb project-checks`).
-- `make signoff` over both revisions on a fresh clone of commit 8a4d34c (`runs/make-signoff.rst`, Both revisions) rebuilt every level of both revisions byte for byte to the databases above, and gave SIGNOFF PASS again at `dcmp_compressor`, `dcmp_stream`, `dcmp_compressor_revb` and `dcmp` with the same figures. The run was stopped before its sign-off run of revision B's top and its last project checks finished (see Open items).
+Where the figures come from: `make signoff SIGNOFF_RECORD=--release` on a clean clone of commit 796767d with an empty build folder, which rebuilt every level of both revisions from RTL, ran `signoff run --release` on each and every project check of both revisions, and wrote the hand-off folders, in 6 hours 0 minutes with exit status 0 (`runs/make-signoff.rst`, Release 1.0). Every database that it built is byte for byte the one first signed off (revision A at commits 120802a, 25e697a and b2287e0; revision B's compressor at commit dc2d1ec and its top from the content of commit 8a4d34c, `runs/revb-compressor.rst`, `runs/revb-top.rst`), and every sign-off figure is the same. The figures of the hand-off views come from the release step at commit 3c203b4 in the same clone and build, which rebuilt only those views (`runs/engine-views.rst`).
 
 | Target | Limit | Revision A | Revision B | Run |
 |---|---|---|---|---|
 | Input cycles a block, sustained | at most 260 | 256 | 256 (same RTL) | bench `+test=workload` |
 | Lane cycles a block | at most 1,040 | 1,024 | 1,024 (same RTL) | bench `+test=workload` |
-| Testbench, coverage, mutants | pass at every level | pass at every level | pass at every level | `runs/function.rst`, `runs/signoff/` |
-| `clk` 1.0 GHz, setup and hold at SS and FF with extracted parasitics | 0 ps | compressor +15.0 and +6.7 ps, stream +42.8 and +12.2 ps, top +1.7 and +10.2 ps | compressor +10.8 and +7.1 ps, top +28.2 ps (ports, +56.8 ps inside) and +12.6 ps | `runs/signoff/` |
-| Flat timing across the levels, at SS and FF in both modes | 0 ps, 15 ps at compressor boundaries (plan), the kit's transition limit | PASS: setup +11.3 ps, hold +6.5 ps, boundaries at least 19.1 ps, 10.4 ps of transition to spare | PASS: setup +23.5 ps, hold +7.0 ps, boundaries at least 19.0 ps (the top from the flow's extraction) | `make check-flat-timing` |
+| Testbench, coverage, mutants | pass at every level | pass at every level | pass at every level | `runs/function.rst`, `runs/release/` |
+| `clk` 1.0 GHz, setup and hold at SS and FF with extracted parasitics | 0 ps | compressor +15.0 and +6.7 ps, stream +42.8 and +12.2 ps, top +1.7 and +10.2 ps | compressor +10.8 and +7.1 ps, top +28.2 ps (ports, +56.8 ps inside) and +12.6 ps | `runs/release/` |
+| Flat timing across the levels, at SS and FF in both modes | 0 ps, 15 ps at compressor boundaries (plan), the kit's transition limit | PASS: setup +11.3 ps, hold +6.5 ps, boundaries at least 19.1 ps, 10.4 ps of transition to spare | PASS: setup +23.5 ps, hold +7.0 ps, boundaries at least 19.0 ps | `make check-flat-timing` |
 | Die area (outline goal) | compressor 12,310 to 12,315 and 11,670 to 11,708 um2, top 90,100 to 90,114 and 87,470 to 87,611 um2 | 12,314 and 90,113 um2 | 11,707 and 87,610 um2 | sign-off `goals` |
 | Compressor row utilization | 50% in A, 56% in B | 49.9% placed, 56.0% routed | 55.5% placed, 62.0% after the tree | `make check-utilization` |
 | Stream partition row utilization | 54% | 52.2% placed, 58.6% routed | the same | `make check-utilization` |
@@ -45,8 +41,6 @@ Where the figures come from:
 
 Open items:
 
-- `make signoff` over both revisions on a clean checkout has not run to its end. The run of commit 8a4d34c reproduced every database of both revisions exactly and passed every sign-off run and project check that it reached, but it was stopped while revision B's top sign-off was in `drc` (26 checks passed, `drc`, `levels` and `goals` unfinished) and before `check-xprop`, `check-engine-lib`, `check-mutant-proofs` and revision B's `check-ir-split` and revision A's `check-scan-shift` finished. Those passed on this checkout's build of the same databases.
-- Release 1.0 is not made: no `signoff run --release` has run, and it waits for a `make signoff` over both revisions that runs to its end.
 - Revision B's `[frozen]` table lists only the four compressors, whose outlines move. The 233 hold buffers that revision B's top stage adds are no change to the kept clock tree, placement, pins or pin order (sign-off counts them as `cells_added`), and an `except` entry that matches no change fails, so they are listed in `runs/revb-top.rst` instead.
 - Revision A's compressor abstract leaves a wire of a pin's own net that leaves the pin's track within 0.1 um of the pin open, where a top wire can short to it. Revision A's top passed LVS, so none does; revision B's and the engine's abstracts close such wires (`doc/integration.rst`, Abstracts). Revision A's views are kept as signed off.
 - The partitions' flow views, which both tops were built and signed off with, are written with `set_drive 0`, which does not take back the SDC's BUFx4 driving cell: against flat timing of each partition alone they read the clock tree and the outputs 14 to 15 ps late at SS (6 to 7 ps at FF), and fail `make check-partition-libs`'s 10 ps bound. They are kept, since the tops read them; sign-off and flat timing time the partitions' own netlists and pass in both revisions. The partitions' hand-off views are written without the driving cell and pass within 3.0 ps (`runs/engine-views.rst`).
@@ -56,6 +50,12 @@ Open items:
 - Thread-count dependence of a rebuild is not known; each level keeps its pinned count in both revisions.
 - Eleven mutant survivors in the sign-off summaries. None can be caught by a port test written from the specification: four are proved to change no output of their unit (`make check-mutant-proofs`), and seven stay listed with their arguments (`runs/function.rst`, Mutant survivors).
 - The top's M9 supply straps run 9 nm past the die's north and south edges in both revisions (a global router warning); the engine's abstract clips its supply pins to the die.
+
+## Release 1.0
+
+Release 1.0 is commit 3c203b4. It holds the RTL frozen at commit b1e0d56 and both revisions of the engine, each signed off at every level with `signoff run --release` (SIGNOFF PASS at `dcmp_compressor`, `dcmp_stream`, `dcmp`, `dcmp_compressor_revb` and `dcmp_revb`, summaries in `runs/release/`), and what chip integration receives from `make handoff` and `make FLOW_VARIANT=revb handoff`: for the engine and each partition, the GDS, the netlist, an abstract LEF, Liberty views at SS, TT and FF written without a driving cell, sign-off's SPEF at each corner, the SDC of each mode and the scan chain list (`doc/integration.rst`, with `doc/pin_positions.csv`).
+
+It was made in two steps on one clone and build (`runs/make-signoff.rst`, Release 1.0). `make signoff SIGNOFF_RECORD=--release` ran on a clean clone of commit 796767d with an empty build folder to its end, with exit status 0. The clone then moved to commit 3c203b4, whose changes after 796767d touch only the hand-off views' writer, their checks and documents: every stage of both revisions reported up to date, and only the engine's views, the partitions' hand-off views, `check-engine-lib`, `check-partition-libs` and the hand-off folders of both revisions ran again, all passing. The open items above stand in release 1.0.
 
 ## Documents
 
@@ -71,11 +71,11 @@ The test command, which CI runs from `.ci/run` on a clean checkout:
 
     make ci
 
-It runs the model's tests and checks that the testbench vectors regenerate unchanged, runs `signoff run --only lock,design,bench,coverage,mutants` at each level, takes the compressor through placement with a check for unconstrained endpoints, constraints that match nothing, illegal macros and unconnected supplies, runs `signoff run --early` at every level of both revisions (revision B's compressor floorplanned for it from revision A's placement), and holds the placed compressor to the floorplan and scan targets (`scripts/check_floorplan.tcl`). It took 25 minutes on this machine for a clean clone of commit 57386ba with an empty HOME and the Debian Verilator first on PATH, 21 minutes for a clean clone of commit e77bc39 with an empty HOME, beside other runs, at most 12 threads at a time, and 36 minutes for a clean clone of commit 9ce18bc (with revision B's early checks) with an empty HOME, beside a clean `make signoff` and other runs.
+It runs the model's tests and checks that the testbench vectors regenerate unchanged, runs `signoff run --only lock,design,bench,coverage,mutants` at each level, takes the compressor through placement with a check for unconstrained endpoints, constraints that match nothing, illegal macros and unconnected supplies, runs `signoff run --early` at every level of both revisions (revision B's compressor floorplanned for it from revision A's placement), and holds the placed compressor to the floorplan and scan targets (`scripts/check_floorplan.tcl`). It took 25 minutes on this machine for a clean clone of commit 57386ba with an empty HOME and the Debian Verilator first on PATH, 21 minutes for a clean clone of commit e77bc39 with an empty HOME, beside other runs, at most 12 threads at a time, 36 minutes for a clean clone of commit 9ce18bc (with revision B's early checks) with an empty HOME, beside a clean `make signoff` and other runs, and 49 minutes for a clean clone of commit 3c203b4 with an empty HOME at `nice` 19 beside the release's `make signoff` (`ci: 5 passed, 0 failed` each time).
 
 Other targets, for `dcmp_compressor`, `dcmp_stream` and `dcmp`: `make place-<level>`, `cts-<level>`, `grt-<level>`, `route-<level>` and `final-<level>` (GDS), `make eco-dcmp` for the top's ECO on its routed database (its final database and GDS), `make views-<level>` for a partition's abstract and timing views, `make image-<level>` and `image-final-<level>` for layout pictures, `make views-dcmp` for the engine's abstract and timing views, `make handoff-views-<partition>` for a partition's hand-off timing views, `make handoff` for every level's deliverables under `build/handoff/` (revision B's under `build/handoff/revb/`), `make pin-table` for the pin position table, and `make sizes` for the cell counts by unit. The top's stages need the partitions' views and build them first. Results go to `build/flow/<level>/`. A stage is redone when the content of its inputs changes. With `FLOW_VARIANT=revb` the same targets build revision B: the compressor from revision A's placed database (`make FLOW_VARIANT=revb views-dcmp_compressor`) and the top from revision A's routed top (`make FLOW_VARIANT=revb revb-dcmp`), each building what it needs of revision A first. `make FLOW_VARIANT=revb bumps` writes revision B's feed points.
 
-`make signoff` builds both revisions to GDS, runs `signoff run` in full on every level of both (`signoff/dcmp_compressor_revb.toml` and `signoff/dcmp_revb.toml` for revision B), and runs the project's own checks (`checks/`) for each revision, revision B's under `build/checks/revb/`: scan shift through every chain, a four-state reset simulation, flat timing and transitions across the levels, row utilization, SLVT share, channel widths, clock insertion delay and boundary skew, IR drop split, pin positions, the engine's and the partitions' hand-off Liberty against flat timing, and the proofs that four mutant survivors change no output. `make check-<name>-bad` shows each of those checks failing on a doctored input. Revision A's partitions and revision B's compressor are built side by side and the tops beside the partitions' sign-off runs. On a clean checkout revision A alone took 3 hours 44 minutes on this machine. Each level has its own pinned thread count (`FLOW_CORES_<level>`), the same in both revisions, so that a rebuild runs as that one did.
+`make signoff` builds both revisions to GDS, runs `signoff run` in full on every level of both (`signoff/dcmp_compressor_revb.toml` and `signoff/dcmp_revb.toml` for revision B), and runs the project's own checks (`checks/`) for each revision, revision B's under `build/checks/revb/`: scan shift through every chain, a four-state reset simulation, flat timing and transitions across the levels, row utilization, SLVT share, channel widths, clock insertion delay and boundary skew, IR drop split, pin positions, the engine's and the partitions' hand-off Liberty against flat timing, and the proofs that four mutant survivors change no output. `make check-<name>-bad` shows each of those checks failing on a doctored input. Revision A's partitions and revision B's compressor are built side by side and the tops beside the partitions' sign-off runs, and revision B's top is built and signed off beside revision A's top-level sign-off run; `make signoff` then writes the hand-off folders of both revisions. On a clean checkout both revisions took 6 hours 0 minutes on this machine (revision A alone 3 hours 44 minutes, in an earlier run). Each level has its own pinned thread count (`FLOW_CORES_<level>`), the same in both revisions, so that a rebuild runs as that one did.
 
 The project needs these tools on the machine: the `signoff` command (the project's sign-off; only SIGNOFF PASS signs a level off), OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform, Yosys with `read_slang`, Verilator 5.046 (the Debian package's 5.032 writes coverage points that sign-off's coverage check cannot read, and `.ci/run` takes the first suitable one on PATH), Icarus Verilog, SymbiYosys with yosys-smtbmc and Yices for the mutant proofs, and Python 3 with pytest (`.ci/run` installs pytest when it is missing).
 
