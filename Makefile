@@ -76,7 +76,7 @@ $(foreach level,$(LEVELS),$(eval floorplan_inputs_$(level) := \
   flow/$(level)/floorplan.tcl flow/$(level)/pdn.tcl flow/scripts/floorplan_util.tcl \
   flow/scripts/scan_swap.tcl flow/scripts/grid_clip.tcl flow/scripts/report_area.tcl))
 floorplan_inputs_dcmp_compressor += flow/scripts/tracks.tcl
-place_inputs := flow/scripts/scan_stitch.tcl flow/scripts/scan_check.tcl flow/scripts/place_report.tcl \
+place_inputs := flow/scripts/scan_stitch.tcl flow/scripts/scan_check.tcl flow/scripts/scan_walk.tcl flow/scripts/place_report.tcl \
   flow/scripts/report_area.tcl
 
 cts_inputs := flow/backend.mk flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/hold_repair.tcl \
