@@ -169,6 +169,39 @@ The top's scan links were repaired to 12 ps in that build, the margin that revis
 
 The route, the ECO and sign-off of that tree have not run.
 
+Scan order after the tree
+-------------------------
+
+In the final database of the working build, scan links held 2,543 of the top's 4,237 hold-fixing cells (``make recovery-figures``). On the tree stage of the last trial above (9 ps, stray sinks moved), a count of the top's 4,730 scan links by the clock nets of their two registers gave: 2,205 links inside one leaf, none of them buffered by the repair, and 2,519 between two leaves, 333 of them buffered (the other six start at a port). A link between leaves carries the two leaves' skew and the 5% derate on their separate tree paths, while a link inside a leaf carries neither; its launch register's clock-to-output at FF (31 ps) covers the SI pin's hold (5.5 ps), the 10 ps uncertainty and the 9 ps margin. On one buffered link the capture clock was 47 ps later on the late path than the launch clock on the early one, of which reconvergence gave back 39 ps.
+
+Two orders were tried on the same placement, each on a run of the tree stage alone (4 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order of each chain's inner registers after the tree
+     - Links between leaves
+     - Functional pass
+     - Scan pass
+   * - stitch order (the trial above)
+     - 2,519
+     - 557 endpoints, 698 buffers
+     - 681 endpoints, 586 buffers
+   * - by clock arrival at FF, latest first, in 5 ps steps, each step in the stitch's serpentine
+     - not counted
+     - 601, 741
+     - 2,148, 2,680
+   * - the same in 15 ps steps
+     - not counted
+     - 600, 166 (repair stopped, RSZ-0064)
+     - 2,386, 717; hold -35.4 ps left
+   * - leaf by leaf, the leaves in the order in which the chain first reaches them (commit f2c3b9f)
+     - 521
+     - 603, 742
+     - 438, 306
+
+Ordering by arrival made each step's walk cross the chain's whole region, so that a register's QN drove links of up to the region's width; the hold repair then needed more buffers, and at 15 ps it could not meet hold within setup. Taking the chain leaf by leaf keeps the links short and leaves one link between leaves for each leaf that a chain visits. That order is now part of the top's tree stage (``flow/dcmp/cts_post.tcl``), which traces each chain in the database, keeps its first and last register and writes the chain list again; ``scan_check.tcl`` traced all six chains of the trial's database as listed. The functional pass grew by 44 endpoints, since the scan inputs moved between QN nets. The route, the ECO and sign-off of this order run in the clean ``make signoff`` of release 1.1.
+
 Layout pictures of the working build's final databases, written by ``flow/scripts/save_image.tcl`` and reduced to 256 colours: ``runs/images/dcmp_compressor_1_1_final.png``, ``runs/images/dcmp_stream_1_1_final.png`` and ``runs/images/dcmp_1_1_final.png`` (revision A's top after its ECO). The release 1.0 pictures stay beside them.
 
 The top's sign-off then ran to its end: 28 checks passed, ``drc``, ``lvs`` and ``goals`` among them (engine 178.54 mW against 182, 16,459 cells against 19,800), and it failed ``clocks`` and ``record``. Revision B's top sign-off was stopped after 26 checks, with ``clocks`` failed on the same three registers (setup +28.7 ps, hold +2.3 ps, own cells 11.41 mW, 4,486 hold-fixing cells).
