@@ -107,7 +107,7 @@ Stage D must close at SS (0.63 V, 100 C). The 30 ps setup uncertainty comes off 
 
     (t_cq + t_logic) x 1.05 + t_setup <= 970 ps
 
-LVT scan flops at SS have a clock to output of 72 to 94 ps and a setup of 20 to 36 ps. At the slow ends the logic may take 934 / 1.05 - 94 = 795 ps, and at the fast ends 833 ps. We budget the loop at 795 ps. Clock skew inside the dictionary bank is not in that figure and comes out of the wire margin below.
+LVT scan flops at SS have a clock to output of 72 to 94 ps and a setup of 20 to 36 ps. At the slow ends the logic may take 934 / 1.05 - 94 = 795 ps, and at the fast ends 833 ps. The loop is budgeted at 795 ps. Clock skew inside the dictionary bank is not in that figure and comes out of the wire margin below.
 
 With the compares moved out, the loop from the match-bit register back to the bank is about 15 gate levels:
 
@@ -144,7 +144,7 @@ The first synthesis ran through the flow with LVT first in the Vt list and SLVT 
      - 9,000
      - 21,469
 
-We set ``DICT_ENTRIES`` to 64, the depth nearest 22,000 cells. Stage D closed at placement at both depths, with +80 ps at 48 entries and +89 ps at 64 (SS, ideal clocks, 5% derate, 30 ps uncertainty), so the loop does not limit the depth. No SLVT cell was needed at placement at either partition, so the SLVT share is 0% so far against the 35% cap. The stream partition and the top are over their planned sizes, and the top's own logic is over the specification's 18,000 while within the 1.5 times that the size check allows, mostly because every stored bit of their buffers is a flop and a load mux. The compressor outline grew to 124.956 x 98.550 um for 50% row utilization, and the stream partition to 161.028 x 45.360 um for 52.8%.
+``DICT_ENTRIES`` is 64, the depth nearest 22,000 cells. Stage D closed at placement at both depths, with +80 ps at 48 entries and +89 ps at 64 (SS, ideal clocks, 5% derate, 30 ps uncertainty), so the loop does not limit the depth. No SLVT cell was needed at placement at either partition, so the SLVT share is 0% so far against the 35% cap. The stream partition and the top are over their planned sizes, and the top's own logic is over the specification's 18,000 while within the 1.5 times that the size check allows, mostly because every stored bit of their buffers is a flop and a load mux. The compressor outline grew to 124.956 x 98.550 um for 50% row utilization, and the stream partition to 161.028 x 45.360 um for 52.8%.
 
 Sizes at RTL freeze
 ~~~~~~~~~~~~~~~~~~~
@@ -448,7 +448,7 @@ Utilization is the standard-cell area of the scan netlist, taps included, over t
 
 For the compressor, the core of 12,500 um2 less four macros of 1,404 um2 leaves 6,882 um2. Halos of 2 um would take about 1,170 um2 more and leave 5,716 um2, so the row area lies between these. At 50% it holds 2,860 to 3,440 um2 of cells, or 0.130 to 0.156 um2 a cell at 22,000 cells. The stream partition's 4,050 um2 at 54% holds 2,190 um2, or 0.122 um2 a cell at 18,000 cells. The first synthesis checks these mean cell areas.
 
-Cell area grows by roughly 10 to 25% through the clock tree, repair and hold buffering, so revision B's routed density is expected near 56% x 1.15, about 65%. We place revision A's scan netlist in revision B's outline early to confirm that it legalizes.
+Cell area grows by roughly 10 to 25% through the clock tree, repair and hold buffering, so revision B's routed density is expected near 56% x 1.15, about 65%. Revision A's scan netlist is placed in revision B's outline early to confirm that it legalizes.
 
 RTL freeze and outlines
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -530,7 +530,7 @@ Uncertainty is 30 ps for setup and 10 ps for hold on every clock.
      - 1
      - both at 10 ns
 
-Scan capture is not a signed-off mode. Every clock gate is an ``ICGx*`` cell behind the wrapper ``dcmp_clock_gate``, with SE on ``scan_en``. We gate:
+Scan capture is not a signed-off mode. Every clock gate is an ``ICGx*`` cell behind the wrapper ``dcmp_clock_gate``, with SE on ``scan_en``. The gates are:
 
 * the dictionary bank, on tuple valid
 * each lane, while it holds no block
@@ -579,7 +579,7 @@ Memories
 
 All 16 macros are the kit's ``fakeram_256x128``, 16.72 x 84 um, single port, with pins on the left edge on M4. Each compressor has block buffers ``u_bb0`` and ``u_bb1`` and output queues ``u_oq0`` and ``u_oq1``, each behind ``dcmp_sram_256x128``. The interface specification states which unit owns each macro in each phase (Compressor ports), and the ping-pong ensures a macro is never read and written in one cycle. The read word is valid only in the cycle after a read with ``ce_in`` high, so every read is captured in a register.
 
-We use our own simulation model of the macro, because the kit's model ORs a write into the old data. The kit gives the macro only a typical Liberty view. Every figure that rests on it (timing at SS and FF, power) is therefore an estimate, and the macro's timing and power are derated by 10% toward the worse side.
+The project uses its own simulation model of the macro, because the kit's model ORs a write into the old data. The kit gives the macro only a typical Liberty view. Every figure that rests on it (timing at SS and FF, power) is therefore an estimate, and the macro's timing and power are derated by 10% toward the worse side.
 
 Test
 ----

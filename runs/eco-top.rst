@@ -1,7 +1,7 @@
 Top ECO on the routed database
 ==============================
 
-The first sign-off of the routed top (``runs/signoff-a.rst``) left three kinds of miss that belong to the routed database rather than to the plan: slew on the ``scan_en`` tree of the output buffer, hold at FF on two input ports, and partition clock pins that ran up to 35.4 ps after the top's registers at SS. We repaired them in a scripted stage, ``make eco-dcmp`` (``flow/scripts/eco_top.tcl``), which starts from the base run's ``6_final.odb`` with its extracted parasitics and writes ``6_1_fill.odb`` of the flow variant ``eco``. The flow's final report and GDS steps then continue from there, and sign-off, hand-off, pictures and the project's checks read the top from that variant.
+The first sign-off of the routed top (``runs/signoff-a.rst``) left three kinds of miss that belong to the routed database rather than to the plan: slew on the ``scan_en`` tree of the output buffer, hold at FF on two input ports, and partition clock pins that ran up to 35.4 ps after the top's registers at SS. They were repaired in a scripted stage, ``make eco-dcmp`` (``flow/scripts/eco_top.tcl``), which starts from the base run's ``6_final.odb`` with its extracted parasitics and writes ``6_1_fill.odb`` of the flow variant ``eco``. The flow's final report and GDS steps then continue from there, and sign-off, hand-off, pictures and the project's checks read the top from that variant.
 
 Causes
 ------
@@ -51,7 +51,7 @@ Results
 
 A first round without the setup margin on hold repair passed slew and hold at sign-off but missed setup by 6.4 ps at SS on ``m_axis_tready`` (21 endpoints, 82 ps in all): its hold buffer at the port cost 42 ps, while the ECO session, which has no parasitics on new nets, read that path 20 ps better than sign-off. The margin of 25 ps comes from that difference.
 
-The end-of-line markers stayed because they come from the stream partition's abstract. Each pin there is only its 38 nm stub at the partition's edge, so the top's router reads the end of its wire on the stub as a line end beside the partition's next wire, while in the layout the partition's own wire carries the line on. We tried carrying the pin's own wires in its port, in three steps:
+The end-of-line markers stayed because they come from the stream partition's abstract. Each pin there is only its 38 nm stub at the partition's edge, so the top's router reads the end of its wire on the stub as a line end beside the partition's next wire, while in the layout the partition's own wire carries the line on. Carrying the pin's own wires was tried in its port, in three steps:
 
 .. list-table::
    :header-rows: 1

@@ -6,7 +6,7 @@ What was seen
 
 The engine's Liberty views (``make views-dcmp``) carry a ``min_clock_tree_path`` and a ``max_clock_tree_path`` arc on ``clk`` and on ``pclk``, which a chip's clock tree builder reads as the engine's insertion delay. Until now ``make check-engine-lib`` compared only the port arcs, and the integration notes said that these arcs had not been compared with the measured insertion delay.
 
-We read the arcs of the views written at commit aee1556 from revision A's signed-off top, and timed the same top with ``report_clock_latency -include_internal_latency`` in a session that loads the views' own inputs (the partitions as their Liberty views, the top's routed parasitics, the functional constraints). At SS the views gave ``clk`` 187.1 to 209.9 ps (rise) and 195.2 to 218.7 ps (fall). The session gave a network latency of 185.5 ps at ``u_compressor_1/clk`` and 313.6 ps of internal latency behind it, and 456.1 to 577.8 ps at the top's registers (with the constraints' derate). ``write_timing_model`` therefore ends the clock's tree path at the partitions' clock pins and leaves out the partitions' own trees, which their views carry as clock tree path arcs. At FF its maximum arc (374.4 ps) matched flat timing, and its minimum (117.9 ps) did not. ``pclk`` reaches no partition, and its arcs matched.
+The arcs were read from the views written at commit aee1556 from revision A's signed-off top, and timed the same top with ``report_clock_latency -include_internal_latency`` in a session that loads the views' own inputs (the partitions as their Liberty views, the top's routed parasitics, the functional constraints). At SS the views gave ``clk`` 187.1 to 209.9 ps (rise) and 195.2 to 218.7 ps (fall). The session gave a network latency of 185.5 ps at ``u_compressor_1/clk`` and 313.6 ps of internal latency behind it, and 456.1 to 577.8 ps at the top's registers (with the constraints' derate). ``write_timing_model`` therefore ends the clock's tree path at the partitions' clock pins and leaves out the partitions' own trees, which their views carry as clock tree path arcs. At FF its maximum arc (374.4 ps) matched flat timing, and its minimum (117.9 ps) did not. ``pclk`` reaches no partition, and its arcs matched.
 
 The check
 ---------

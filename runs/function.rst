@@ -52,7 +52,7 @@ Without the mutant 20 of the 24 are taken in. The run fails if all 24 are taken 
 Survivors of the recorded runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The sign-off runs in ``runs/signoff`` leave eleven survivors. We worked through each of them against the interface specification, and none can be caught by a port test written from it. Five change no output of the unit that holds them, four change only a latency that the specification leaves free, and two need far more traffic than a bench run can carry. The testbench is therefore unchanged. For four of the first five we prove with SymbiYosys that the unit's outputs are equal with and without the mutant. The fifth (top 17) sits in a whole compressor, and for it we give the argument only.
+The sign-off runs in ``runs/signoff`` leave eleven survivors. Each of them was worked through against the interface specification, and none can be caught by a port test written from it. Five change no output of the unit that holds them, four change only a latency that the specification leaves free, and two need far more traffic than a bench run can carry. The testbench is therefore unchanged. For four of the first five, SymbiYosys proves that the unit's outputs are equal with and without the mutant. The fifth (top 17) sits in a whole compressor, and for it only the argument is given.
 
 .. list-table::
    :header-rows: 1
@@ -111,7 +111,7 @@ Together these give equal dictionary outputs in every cycle.
 
 Compressor 103. The word address is used only while the reader is busy, and every block start loads it with 0. The unit is the tuple reader and the block buffer, with the macros' read data as inputs shared by both copies. The proof is k-induction at depth 4 and needs no assumption on the reset at all.
 
-Stream 90. The beat-term gate now closes in reset and stays open outside it. The CRC's ``push_crc`` output then differs from a reset until the first beat of a block has passed stage 2, and is equal whenever ``push`` is high. The header queue takes it only with ``push``. We first ran the CRC and the header queue as one miter, which PDR proved in 342 to 495 seconds, and split it to keep the check short:
+Stream 90. The beat-term gate now closes in reset and stays open outside it. The CRC's ``push_crc`` output then differs from a reset until the first beat of a block has passed stage 2, and is equal whenever ``push`` is high. The header queue takes it only with ``push``. The CRC and the header queue first ran as one miter, which PDR proved in 342 to 495 seconds, and split it to keep the check short:
 
 * ``crc``, a miter of the CRC (PDR, unbounded). It assumes that the first beat after a reset is the first beat of a block.
 * ``dealer``, which proves that assumption on the dealer alone (k-induction, depth 4).
@@ -174,9 +174,9 @@ Survivors left listed
 * Bit 0 of the collector's word-credit count (stream 2). With the bit stuck the collector issues no credit while exactly one word slot is free, so it uses 15 of its 16 slots. After an output stall a payload word can arrive a cycle later. Every run still passes, and the number of blocks taken in behind each stall of ``+test=backpressure`` stays the same (16 and 20). The credit loop is about 12 cycles, so 15 slots still carry a word a cycle. The interface specification gives no output timing or holding capacity that depends on the sixteenth slot.
 * ``u_apb_regs.bytes_high`` loaded on every snapshot (top 3). Every other counter's snapshot has a high word of 0, so the mutant shows only once a lane's byte sum passes 2^32, which takes about a million blocks.
 * Bit 23 of a ``LANE_RAW`` counter (top 11) needs 8 million raw blocks.
-* The compressors leaving reset with the top logic (top 17). The compressor's ``rst_n`` rises one cycle earlier, while its ``deal_valid`` and ``collect_credit`` are still held low by the stream partition's reset and the spine stages. Its registers on ``clk`` stay at their reset values through that cycle. The flops behind the lane clock gate get one reset edge fewer, after at least 63, and by then a further reset edge no longer changes them. We expect no port to show it, but we did not run a proof. The unit is a whole compressor, and a miter of two of them is out of reach of these engines (two dictionaries alone do not finish), and we have not split it into tasks as for compressor 4.
+* The compressors leaving reset with the top logic (top 17). The compressor's ``rst_n`` rises one cycle earlier, while its ``deal_valid`` and ``collect_credit`` are still held low by the stream partition's reset and the spine stages. Its registers on ``clk`` stay at their reset values through that cycle. The flops behind the lane clock gate get one reset edge fewer, after at least 63, and by then a further reset edge no longer changes them. No port is expected to show it, but no proof was run. The unit is a whole compressor, and a miter of two of them is out of reach of these engines (two dictionaries alone do not finish), and it has not been split into tasks as for compressor 4.
 
-We checked the two timing claims by simulating one compressor and its mutated copy side by side with Icarus, on a bench that is not kept because it rests on the RTL's own timing. It deals eight blocks with gaps in ``deal_valid``, waits for each block to be read out, and compares every output port in every cycle. With 107 one block of eight reported ``done_valid`` 4 cycles late (seed 4). With 98 blocks reported 1 to 3 cycles earlier or later (seeds 1 and 4). The payload lengths were the same in every run.
+The two timing claims were checked by simulating one compressor and its mutated copy side by side with Icarus, on a bench that is not kept because it rests on the RTL's own timing. It deals eight blocks with gaps in ``deal_valid``, waits for each block to be read out, and compares every output port in every cycle. With 107 one block of eight reported ``done_valid`` 4 cycles late (seed 4). With 98 blocks reported 1 to 3 cycles earlier or later (seeds 1 and 4). The payload lengths were the same in every run.
 
 What was run and what was not:
 

@@ -1,7 +1,7 @@
 Hold repair margins measured on release 1.0
 ===========================================
 
-Every level repairs hold to ``HOLD_SLACK_MARGIN`` = 15 ps (``flow/backend.mk``), on top of the 10 ps hold uncertainty and the 5% derates that the SDC already carries. A partition's last hold repair runs in the global-route stage on global-route parasitics (ORFS's repair after global routing, with the same margin, and in revision B's compressor once more in ``revb_grt_post.tcl``). A top's last hold repair runs in ``eco_top.tcl`` (revision A) or ``revb_top.tcl`` (revision B) on the routed top's extraction, with placement estimates on the nets that the repairs create. Release 1.0 signed off with 6.7 to 12.6 ps of hold at FF, so sign-off read up to about 8 ps less than the flow had repaired to. We measured that difference per endpoint and path class, and the difference between each partition alone and flat timing, so that the margins can be derived from measurement.
+Every level repairs hold to ``HOLD_SLACK_MARGIN`` = 15 ps (``flow/backend.mk``), on top of the 10 ps hold uncertainty and the 5% derates that the SDC already carries. A partition's last hold repair runs in the global-route stage on global-route parasitics (ORFS's repair after global routing, with the same margin, and in revision B's compressor once more in ``revb_grt_post.tcl``). A top's last hold repair runs in ``eco_top.tcl`` (revision A) or ``revb_top.tcl`` (revision B) on the routed top's extraction, with placement estimates on the nets that the repairs create. Release 1.0 signed off with 6.7 to 12.6 ps of hold at FF, so sign-off read up to about 8 ps less than the flow had repaired to. That difference was measured per endpoint and path class, and the difference between each partition alone and flat timing, so that the margins can be derived from measurement.
 
 All figures come from one run on the clean rebuild of release 1.0 (commit 3c203b4, build folder ``/var/cache/dcmp/rel_build``, whose databases are byte-identical to those in ``build/``)::
 

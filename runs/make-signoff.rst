@@ -1,7 +1,7 @@
 Rebuild from a clean checkout
 =============================
 
-We ran ``make signoff SIGNOFF_RECORD=--record`` on a fresh clone of commit 9c0cc98 with an empty build folder. It built every level from RTL to GDS, wrote the partitions' views, ran the ECO on the routed top, ran ``signoff run`` in full at every level in modes ``func`` and ``shift``, and then ran the project's checks. Nothing was carried over from earlier builds.
+``make signoff SIGNOFF_RECORD=--record`` ran on a fresh clone of commit 9c0cc98 with an empty build folder. It built every level from RTL to GDS, wrote the partitions' views, ran the ECO on the routed top, ran ``signoff run`` in full at every level in modes ``func`` and ``shift``, and then ran the project's checks. Nothing was carried over from earlier builds.
 
 Before this run, the signed-off databases had been put together from stage targets run at different times, partly in a second checkout and at thread counts from four to twelve. Commit 9c0cc98 pinned a thread count for each level in the Makefile (compressor 5, stream 9, top 11) and ran the partitions side by side, then the top beside the partitions' sign-off runs.
 
@@ -95,12 +95,12 @@ Flat timing read each level's sign-off extraction from this run, since the check
 What was not run
 ----------------
 
-The run used one thread count for each level. The earlier builds that it matched had run some stages at other counts, from four to twelve, but the count of each stage was not recorded. We did not rebuild at other counts on purpose, so it is not known whether every stage repeats at any count.
+The run used one thread count for each level. The earlier builds that it matched had run some stages at other counts, from four to twelve, but the count of each stage was not recorded. No rebuild at other counts was made, so it is not known whether every stage repeats at any count.
 
 Both revisions, commit 8a4d34c
 ------------------------------
 
-We ran ``make signoff SIGNOFF_RECORD=--record`` again on a fresh clone of commit 8a4d34c with an empty build folder, now over both revisions. It started at 22:06 UTC beside other runs of this checkout's build (revision B's top stage and sign-off, the CI rehearsal and the hand-off work), so its times are longer than the first run's.
+``make signoff SIGNOFF_RECORD=--record`` ran again on a fresh clone of commit 8a4d34c with an empty build folder, now over both revisions. It started at 22:06 UTC beside other runs of this checkout's build (revision B's top stage and sign-off, the CI rehearsal and the hand-off work), so its times are longer than the first run's.
 
 After revision A's ECO, the make's top-level recipe was stopped and its last phases were started by hand in the same clone, side by side instead of one after another, to save time: ``make signoff-dcmp`` then ``make project-checks-base``, beside ``make revb-dcmp-build`` then ``make signoff-dcmp_revb`` with revision B's project checks (``check-ir-split`` after the sign-off run, and the flat timing check with the top from the flow's extraction, ``FLAT_SOURCE_dcmp=flow``). Before these phases the clone was moved to commit e3a01f9, whose later commits change no stage's inputs: every stage of both revisions reported up to date, and the checks of that commit (the engine's Liberty and the mutant proofs) ran too.
 
@@ -193,7 +193,7 @@ The run was stopped before revision B's top sign-off run and the last project ch
 Release 1.0: both revisions, commit 796767d
 -------------------------------------------
 
-We ran ``make signoff SIGNOFF_RECORD=--release`` on a fresh clone of commit 796767d beside this checkout, so that sign-off's ``lock`` check compared the locked files, with its build folder a link to an empty cache folder. It started at 04:15:56 UTC and ran to its end without a stop or a hand-started phase. Commit 796767d changed only the order of ``make signoff``'s phases against commit 8a4d34c: revision B's top line no longer waits for revision A's top-level sign-off run, the checks that need only their own revision's databases run beside the top-level sign-off runs, and the runs off that line run at ``nice`` 10. The thread counts were the pinned ones: 5 for each compressor, 9 for the stream partition, 11 for the top; sign-off ran 3 jobs on a compressor, 4 on the stream partition and 14 on a top. Other runs shared the machine for part of the time: the engine and partition view work of commits 59eec1e and 3c203b4 on this checkout's build (at ``nice`` 15, 04:40 to 06:30) and two CI rehearsals (at ``nice`` 19, 04:38 to 06:03 and 06:29 to 07:19).
+``make signoff SIGNOFF_RECORD=--release`` ran on a fresh clone of commit 796767d beside this checkout, so that sign-off's ``lock`` check compared the locked files, with its build folder a link to an empty cache folder. It started at 04:15:56 UTC and ran to its end without a stop or a hand-started phase. Commit 796767d changed only the order of ``make signoff``'s phases against commit 8a4d34c: revision B's top line no longer waits for revision A's top-level sign-off run, the checks that need only their own revision's databases run beside the top-level sign-off runs, and the runs off that line run at ``nice`` 10. The thread counts were the pinned ones: 5 for each compressor, 9 for the stream partition, 11 for the top; sign-off ran 3 jobs on a compressor, 4 on the stream partition and 14 on a top. Other runs shared the machine for part of the time: the engine and partition view work of commits 59eec1e and 3c203b4 on this checkout's build (at ``nice`` 15, 04:40 to 06:30) and two CI rehearsals (at ``nice`` 19, 04:38 to 06:03 and 06:29 to 07:19).
 
 Every level of both revisions reproduced this checkout's build exactly: the final netlist, DEF and database of each partition of both revisions, their abstracts and their flow views, revision A's ECO'd top and revision B's top are byte for byte those that were signed off.
 

@@ -13,7 +13,7 @@ Revision A checks ``dcmp_compressor/base``, ``dcmp_stream/base`` and ``dcmp/eco`
 Release 1.0
 -----------
 
-We ran the check, as written in this change on top of commit 92133eb, on the GDS of release 1.0 (commit 3c203b4) in ``/var/cache/dcmp/rel_build``, with the ``LAYOUT_RESULTS_*`` variables pointed at its ``flow/<level>/results/asap7/<level>/<variant>`` folders and ``CHECKS_OUT`` under ``/var/cache/dcmp/helpers/outline``. The hand-off folders (``handoff`` and ``handoff/revb``) hold byte-identical copies of the same GDS files, and the check run directly on them, with the dies from the flow's DEF files, gave the same report. It fails at every level of both revisions. Nothing lies past a west or an east edge, and only the engine's M9 straps lie past a south edge.
+The check ran, as written in this change on top of commit 92133eb, on the GDS of release 1.0 (commit 3c203b4) in ``/var/cache/dcmp/rel_build``, with the ``LAYOUT_RESULTS_*`` variables pointed at its ``flow/<level>/results/asap7/<level>/<variant>`` folders and ``CHECKS_OUT`` under ``/var/cache/dcmp/helpers/outline``. The hand-off folders (``handoff`` and ``handoff/revb``) hold byte-identical copies of the same GDS files, and the check run directly on them, with the dies from the flow's DEF files, gave the same report. It fails at every level of both revisions. Nothing lies past a west or an east edge, and only the engine's M9 straps lie past a south edge.
 
 Every partition's top row of standard cells sits on the die's north edge, so the cells' own layers, the M1 rail and its via arrays, and the supply via stacks up to M5 run past it. The stream partition is placed against the engine's north edge, and the engine's own top row of standard cells and its via stacks meet the same edge, so the engine carries the stream partition's overhang and its own. Nanometres past the north edge:
 
@@ -203,4 +203,4 @@ The doctored copy's report gives the box as expected::
 What was not checked
 --------------------
 
-The check compares each GDS with its own die only. A partition's shapes past its die but inside the engine are not caught by the engine's run, since that is the partition's own run's job. The abstracts (LEF) and the DEF files were not checked, and we did not run the kit's DRC on the overhang. The floorplans were not changed here, so ``make signoff`` and ``project-checks`` will fail at this check until they are.
+The check compares each GDS with its own die only. A partition's shapes past its die but inside the engine are not caught by the engine's run, since that is the partition's own run's job. The abstracts (LEF) and the DEF files were not checked, and the kit's DRC was not run on the overhang. The floorplans were not changed here, so ``make signoff`` and ``project-checks`` will fail at this check until they are.

@@ -6,7 +6,7 @@ Release 1.1 recovers power and area that release 1.0 spends without need (Archit
 The run
 -------
 
-We ran ``scripts/recovery_figures.py`` through ``make recovery-figures`` on the sign-off runs of the clean rebuild of release 1.0 (commit 3c203b4, build folder ``/var/cache/dcmp/rel_build``), once for each revision::
+``scripts/recovery_figures.py`` ran through ``make recovery-figures`` on the sign-off runs of the clean rebuild of release 1.0 (commit 3c203b4, build folder ``/var/cache/dcmp/rel_build``), once for each revision::
 
     make recovery-figures SIGNOFF_OUT=/var/cache/dcmp/rel_build/signoff RECOVERY_OUT=<scratch folder>
     make recovery-figures SIGNOFF_OUT=/var/cache/dcmp/rel_build/signoff RECOVERY_OUT=<scratch folder> FLOW_VARIANT=revb

@@ -32,7 +32,7 @@ Stage D after detailed placement at SS, ideal clocks, 5% derate and 30 ps uncert
     48 entries: u_dictionary/match_full[16] -> u_dictionary/entry[2][18]      79.54 slack (MET)
     64 entries: u_dictionary/match_three[53] -> u_dictionary/entry[1][319]    88.62 slack (MET)
 
-The loop closes at 64 with as much margin as at 48, because the extra prefix level is small against the fanout buffering that both depths need. We set ``DICT_ENTRIES`` to 64, the depth nearest the planned 22,000 cells that the plan allows. Throughput does not depend on it.
+The loop closes at 64 with as much margin as at 48, because the extra prefix level is small against the fanout buffering that both depths need. ``DICT_ENTRIES`` was set to 64, the depth nearest the planned 22,000 cells that the plan allows. Throughput does not depend on it.
 
 The stream partition and the top are over their planned sizes. The stream partition is under the specification's ceiling of 36,000 cells, and the top's own logic is over its 18,000 while within the 1.5 times that the size check allows. Most of the excess is storage: the 8-beat input and output buffers, the collector's 16-word buffer and the header queue. ASAP7 has no enable flop, so every stored bit costs a flop and a mux. Per-entry clock gates would remove most of the muxes, and are left for a later pass.
 
