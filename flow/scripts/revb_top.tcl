@@ -243,8 +243,7 @@ set rerouted [lsort -unique $rerouted]
 utl::info FLW 1009 "revb_top: [llength $rerouted] nets to route again"
 
 # The final database keeps no global routes, so the top is routed globally
-# again to guide those nets. The detailed router keeps every net that is
-# still routed.
+# again to guide every net.
 if { [llength $rerouted] > 0 } {
   if { [env_var_exists_and_non_empty FASTROUTE_TCL] } {
     source $::env(FASTROUTE_TCL)
@@ -268,6 +267,26 @@ if { [llength $rerouted] > 0 } {
       utl::error FLW 1008 "revb_top: net $name has no global route to follow"
     }
   }
+  # An incremental route of those nets alone stopped in its first iteration
+  # on a pin of an untouched net, u_spine_collect/lane_data_q[0][35]$_DFF_P_/SE
+  # (DRT-1231: no access point among the kept wires), in release 1.1's
+  # first clean build. As in the top's ECO stage, every signal net is now
+  # routed again on its global route.
+  set destroyed 0
+  set unguided 0
+  foreach net [$block getNets] {
+    if { [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    if { [llength [$net getGuides]] == 0 } {
+      incr unguided
+    }
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  utl::info FLW 1020 "revb_top: $destroyed nets to route on their global routes, $unguided signal nets without one"
   detailed_route -output_drc $::env(REPORTS_DIR)/6_revb_drc.rpt -droute_end_iter 64 -verbose 1
 }
 
