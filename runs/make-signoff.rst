@@ -317,3 +317,76 @@ The step ran from 10:16 to 10:33 UTC. Every stage of both revisions reported up 
      - PASS: compressor 1.9 ps, stream partition 3.0 ps
 
 The hand-off folders (``build/handoff/`` and ``build/handoff/revb/``) were written again from this build. Their Liberty views and the engine's abstract are byte for byte those that this checkout's build wrote at the same commit.
+
+Release 1.1: first clean run, commit f2c3b9f
+--------------------------------------------
+
+``make signoff SIGNOFF_RECORD=--release`` ran on a fresh clone of commit f2c3b9f with an empty build folder, from 21:02:50 UTC on 2026-12-27. The clone stood beside a link to the locked files, so that sign-off's ``lock`` check compared them (PASS, 3 of 3, at every level that reached it). The thread counts were the pinned ones. A CI rehearsal of commit bd0c4a0 ran beside it at ``nice`` 19 from 21:03 to 21:56 (``ci: 5 passed, 0 failed``), and short OpenROAD sessions of 2 threads read the top's final database (scan links, hold-fixing cells) after 23:45.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict with ``--release``
+     - Setup, hold
+     - Power at TT
+     - Sign-off run ended
+   * - ``dcmp_compressor``
+     - SIGNOFF PASS, 29 checks
+     - +21.1 ps, +11.1 ps
+     - 39.80 mW
+     - 22:24
+   * - ``dcmp_stream``
+     - SIGNOFF PASS, 28 checks
+     - +31.8 ps, +2.0 ps
+     - 7.96 mW
+     - 22:37
+   * - ``dcmp_compressor_revb``
+     - SIGNOFF PASS, 30 checks
+     - +17.1 ps, +10.2 ps
+     - 39.84 mW
+     - 22:52
+   * - ``dcmp``
+     - SIGNOFF FAIL: 28 checks passed, ``clocks`` and ``record`` failed
+     - +19.1 ps, +1.1 ps
+     - 178.46 mW with its partitions
+     - 00:19
+   * - ``dcmp_revb``
+     - not run: revision B's top stage stopped (below)
+     -
+     -
+     -
+
+The partitions' figures equal those of the working build (``runs/recovery-trials.rst``), which ``runs/signoff.csv`` holds, so their ``record`` checks passed. The top's ``clocks`` check failed only on a pending row under which nothing failed any more: the clock slew at the three registers that the working build's tree had left 47 um from their leaf is within its limit, since those registers join the nearest leaf (commit 43d6c4c). ``record`` failed on the figures that release 1.1 moves (cell area 3,235.6 against 3,791.2 um2, power 178.46 against 190.44 mW, synthesized cells 16,459 against 21,464), which ``runs/signoff.csv`` still held from release 1.0. The top's worst hold at sign-off, +1.1 ps at FF in both modes, is ``u_input_stage/capture_data[35]`` into the entry of the input stage's buffer behind its storage gate (functional margin 4 ps); setup +19.1 ps.
+
+The top's tree stage took each chain leaf by leaf (links between leaves 2,519 to 521) and repaired 603 functional endpoints with 742 buffers and 438 scan links with 306; global route added 56 and 130. The ECO read -8.2 ps of hold and 163 slew misses on the extraction, put 84 hold buffers on functional paths and 768 on 971 scan links, and ended at +5.8 ps setup and +9.0 ps hold in its session. The final database holds 2,930 hold-fixing cells against the goal's 2,820. Of its 4,724 scan links between registers, 4,203 run inside one leaf and 521 between leaves; 490 of the first (972 buffers) and 96 of the second (162 buffers) carry hold buffers. At the tree none of the links inside a leaf needed one, so the routed leaf wires and the ECO's extraction decide them.
+
+Revision B's top stage stopped in its detailed route (``DRT-1231``: ``u_spine_collect/lane_data_q[0][35]$_DFF_P_/SE`` has no access point), 60% through the first iteration of an incremental route of the changed nets, on a pin of a net that the stage had not touched. Commit 0ab44ce routes every signal net again on its global route, as revision A's ECO does. Revision B's project checks then failed for want of its top, and the make's later calls to the stage would have stopped the same way, so the make was stopped at 00:30 (3 hours 27 minutes), after revision A's sign-off runs and project checks had started; revision A's late checks ran on to their end.
+
+Project checks of revision A:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``check-scan-shift``
+     - PASS: 38 chains, no mismatch, unknown bit or wrong length
+   * - ``check-xprop``
+     - PASS at every level
+   * - ``check-outline``
+     - PASS at every level of revision A
+   * - ``check-slvt``
+     - PASS: compressor 0.1%, stream 0.5%, top 0.5%
+   * - ``check-channels``
+     - PASS: widest 9.72 um
+   * - ``check-ir-split``
+     - PASS: worst total 2.664%
+   * - ``check-utilization``
+     - FAIL: stream partition 43.3% placed, 47.9% final, against 54% (compressor 50.0% and 53.9%)
+   * - ``check-clock-insertion``
+     - FAIL: ``u_compressor_0``'s registers +38.4 ps after the top's at FF (bound 30 ps) and +28.3 ps at SS; the other partitions +12.3 to +19.4 ps at FF and +13.2 to +23.2 ps at SS. The compressor's own tree matches its interface figures (+3.2 and +1.0 ps), and the stream partition's exactly
+   * - ``check-flat-timing``
+     - FAIL: hold into ``u_compressor_0`` 10.1 ps at FF, under the plan's 15 ps at a compressor boundary; setup +28.0 ps, hold +1.1 ps overall
+
+Both failures come from ``u_compressor_0``'s clock pin. The ECO's session set its two delay buffers to SLVT to bring the compressor from +27.3 to +16.9 ps against the top at SS, which left it at +30.4 ps at FF, since the ECO judges the skew at the slow corner alone; routing every net again then moved it by about 10 ps more at both corners, as it did in release 1.0 (``doc/integration.rst``, Clocks).

@@ -396,3 +396,63 @@ One row for each run that decided something. WNS and TNS are setup at SS after t
      - 0 routing violations, LVS passed
      - 16,464 cells at synthesis, 4,237 hold-fixing cells (5,641), own cells 11.37 mW, engine 178.5 mW
      - recovery-trials
+   * - release 1.1 tree-stage trial, chains ordered by clock arrival in 5 and 15 ps steps
+     - dcmp
+     - clock tree stage alone
+     - 
+     - 
+     - -35.4 (15 ps steps)
+     - 
+     - not routed
+     - scan pass 2,148 endpoints and 2,680 buffers (5 ps), 2,386 and 717 with the repair stopped (15 ps)
+     - recovery-trials
+   * - release 1.1 tree-stage trial, chains leaf by leaf
+     - dcmp
+     - clock tree stage alone
+     - 
+     - 
+     - 
+     - 
+     - not routed
+     - links between leaves 2,519 -> 521, scan pass 438 endpoints and 306 buffers (681 and 586)
+     - recovery-trials
+   * - release 1.1 clean make signoff, commit f2c3b9f
+     - dcmp_compressor
+     - GDS, full sign-off with --release, SIGNOFF PASS
+     - +21.1
+     - 0
+     - +11.1
+     - 0
+     - 0 routing violations, DRC and LVS passed
+     - 1,378 hold-fixing cells, 39.80 mW
+     - make-signoff
+   * - release 1.1 clean make signoff, commit f2c3b9f
+     - dcmp_stream
+     - GDS, full sign-off with --release, SIGNOFF PASS
+     - +31.8
+     - 0
+     - +2.0
+     - 0
+     - 0 routing violations, DRC and LVS passed
+     - 1,555 hold-fixing cells, 7.96 mW
+     - make-signoff
+   * - release 1.1 clean make signoff, commit f2c3b9f, revision B
+     - dcmp_compressor_revb
+     - GDS, full sign-off with --release, SIGNOFF PASS
+     - +17.1
+     - 0
+     - +10.2
+     - 0
+     - 0 routing violations, DRC and LVS passed
+     - 1,335 hold-fixing cells, 39.84 mW
+     - make-signoff
+   * - release 1.1 clean make signoff, commit f2c3b9f
+     - dcmp
+     - GDS, full sign-off with --release: FAIL on clocks (stale pending row) and record (moved figures)
+     - +19.1
+     - 0
+     - +1.1
+     - 0
+     - 0 routing violations, DRC and LVS passed
+     - 2,930 hold-fixing cells (5,641), own cells 11.29 mW, engine 178.46 mW; boundary skew +38.4 ps at u_compressor_0 (FF)
+     - make-signoff

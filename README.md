@@ -8,42 +8,44 @@ Dumfries-CMP is a four-lane dictionary compression engine for the host write pat
 
 Release 1.0 is commit 3c203b4 (section Release 1.0 below): both revisions signed off at every level with `signoff run --release`, and every project check passing. That commit stays buildable from its own checkout.
 
-Release 1.1 (power and area recovery, every layout inside its die) is under way on main and is not signed off. Its changes are in: storage clock gating of the beat buffers and the header queue, hold repair margins per level and path class from measured differences, scan chains walked gate by gate, SRAM clocks that lead the registers, every level's north row removed and the supply grid cut back to the die, and the project checks `check-outline` and `check-recovery-goals`. The figures below come from one working build, made stage by stage between commits 899e366 and 9030f8a (`runs/recovery-trials.rst`), not from a clean `make signoff`. Commits 3c1f77a (supply pins cut back to the die) and 43d6c4c (stray clock sinks at the top) came after it and change every level's floorplan hash and the top's tree, so that build is not the one that main now gives.
+Release 1.1 (power and area recovery, every layout inside its die) is under way on main and is not signed off. Its changes are in: storage clock gating of the beat buffers and the header queue, hold repair margins per level and path class from measured differences, scan chains walked gate by gate and, at the top, taken again leaf by leaf after the tree, SRAM clocks that lead the registers, every level's north row removed and the supply grid cut back to the die, and the project checks `check-outline` and `check-recovery-goals`.
 
-| Level | Release 1.0 | Release 1.1 working build |
+The figures below come from the first clean `make signoff SIGNOFF_RECORD=--release` of release 1.1, on a fresh clone of commit f2c3b9f with an empty build folder (`runs/make-signoff.rst`, Release 1.1: first clean run). Revision B's top stage stopped in that run on a router fault, fixed in commit 0ab44ce.
+
+| Level | Release 1.0 | Release 1.1, clean build of commit f2c3b9f |
 |---|---|---|
-| `dcmp_compressor` | SIGNOFF PASS, setup +15.0 ps, hold +6.7 ps, 39.91 mW, 3,178 hold-fixing cells | **SIGNOFF PASS**, 28 checks, setup +21.1 ps, hold +11.1 ps, 39.80 mW, 1,378 hold-fixing cells |
-| `dcmp_stream` | SIGNOFF PASS, +42.8 ps, +12.2 ps, 15.43 mW, 26,698 cells, 4,297 hold-fixing cells | **SIGNOFF PASS**, 27 checks, +31.8 ps, +2.0 ps, 7.96 mW, 18,779 cells, 1,555 hold-fixing cells |
-| `dcmp` | SIGNOFF PASS, +1.7 ps, +10.2 ps, 190.44 mW, own cells 15.38 mW, 21,464 cells, 5,641 hold-fixing cells | SIGNOFF FAIL on `clocks` (127.5 ps of clock slew at TT on three registers against 60) and `record` (figures moved, not recorded), 28 checks passed with `drc`, `lvs` and `goals`; setup +29.1 ps, hold +7.2 ps, own cells 11.37 mW, engine 178.54 mW, 16,459 cells, 4,237 hold-fixing cells |
-| `dcmp_compressor_revb` | SIGNOFF PASS, +10.8 ps, +7.1 ps, 39.97 mW, 3,030 hold-fixing cells | **SIGNOFF PASS**, 29 checks, +17.1 ps, +10.2 ps, 39.84 mW, 1,335 hold-fixing cells |
-| `dcmp_revb` | SIGNOFF PASS, +28.2 ps, +12.6 ps, 190.75 mW, 5,874 hold-fixing cells | `clocks` failed as in revision A (the same three registers), 25 other checks passed, stopped before `drc`, `goals`, `levels` and `record`; setup +28.7 ps, hold +2.3 ps, own cells 11.41 mW, engine 178.7 mW, 4,486 hold-fixing cells |
+| `dcmp_compressor` | SIGNOFF PASS, setup +15.0 ps, hold +6.7 ps, 39.91 mW, 3,178 hold-fixing cells | **SIGNOFF PASS**, 29 checks, setup +21.1 ps, hold +11.1 ps, 39.80 mW, 1,378 hold-fixing cells |
+| `dcmp_stream` | SIGNOFF PASS, +42.8 ps, +12.2 ps, 15.43 mW, 26,698 cells, 4,297 hold-fixing cells | **SIGNOFF PASS**, 28 checks, +31.8 ps, +2.0 ps, 7.96 mW, 18,779 cells, 1,555 hold-fixing cells |
+| `dcmp` | SIGNOFF PASS, +1.7 ps, +10.2 ps, 190.44 mW, own cells 15.38 mW, 21,464 cells, 5,641 hold-fixing cells | SIGNOFF FAIL on `clocks` (a stale pending row, removed in 0ab44ce) and `record` (the moved figures), 28 other checks passed with `drc`, `lvs` and `goals`; setup +19.1 ps, hold +1.1 ps, engine 178.46 mW, own cells 11.29 mW, 16,459 cells, 2,930 hold-fixing cells |
+| `dcmp_compressor_revb` | SIGNOFF PASS, +10.8 ps, +7.1 ps, 39.97 mW, 3,030 hold-fixing cells | **SIGNOFF PASS**, 30 checks, +17.1 ps, +10.2 ps, 39.84 mW, 1,335 hold-fixing cells |
+| `dcmp_revb` | SIGNOFF PASS, +28.2 ps, +12.6 ps, 190.75 mW, 5,874 hold-fixing cells | not built: its top stage stopped on a router fault (`DRT-1231`), fixed in commit 0ab44ce |
 
-Release 1.1 targets against that build (goals in `signoff/*.toml` and `checks/recovery_goals.toml`):
+Release 1.1 targets against that build (goals in `signoff/*.toml` and `checks/recovery_goals.toml`; release 1.0's figure in brackets):
 
-| Target | Goal | Release 1.1 working build | Run |
+| Target | Goal | Release 1.1 clean build | Run |
 |---|---|---|---|
-| Stream partition cells at synthesis | at most 23,500 | 18,779 (26,698) | sign-off `size` |
-| Stream partition power, TT workload | at most 10.0 mW | 7.96 mW (15.43) | sign-off `power` |
+| Stream partition cells at synthesis | at most 23,500 | 18,779 (26,698) | sign-off `size` and `goals` |
+| Stream partition power, TT workload | at most 10.0 mW | 7.96 mW (15.43) | sign-off `power` and `goals` |
 | Top's own cells at synthesis | at most 19,800 | 16,459 (21,464) | sign-off `size` and `goals` |
-| Engine power outside its partitions | at most 11.5 mW | 11.37 mW (15.38) | `make recovery-figures` |
-| Engine power, revisions A and B | at most 182 mW | 178.54 mW (190.44; sign-off `goals` passed) and 178.7 mW (190.75; own cells plus the partitions' runs) | sign-off `power` |
-| Hold-fixing cells: compressor A, stream, top A | at most 1,589, 2,148, 2,820 | 1,378, 1,555, **4,237 (miss)** | counted in the final databases |
-| Hold-fixing cells: compressor B, top B | at most 1,515, 2,937 | 1,335, **4,486 (miss)** | counted in the final databases |
-| No shape past a level's die | none | partitions none; the top's 48 M9 supply pin shapes 9 nm past its south and north edges (fixed in 3c1f77a, not rebuilt) | `make check-outline` |
+| Engine power outside its partitions | at most 11.5 mW | 11.29 mW (15.38) | `make check-recovery-goals` |
+| Engine power, revisions A and B | at most 182 mW | 178.46 mW (190.44; sign-off `goals` passed) and not measured (190.75) | sign-off `power` |
+| Hold-fixing cells: compressor A, stream, top A | at most 1,589, 2,148, 2,820 | 1,378, 1,555, **2,930 (miss)** | `make check-recovery-goals` |
+| Hold-fixing cells: compressor B, top B | at most 1,515, 2,937 | 1,335, not measured | `make FLOW_VARIANT=revb check-recovery-goals` |
+| No shape past a level's die | none | none at any level of revision A; revision B's top not built | `make check-outline` |
 
-Project checks of revision A on that build: `check-scan-shift` (38 chains), `check-slvt`, `check-channels`, `check-mutant-proofs` and `check-xprop` pass; `check-utilization`, `check-clock-insertion`, `check-flat-timing` and `check-outline` fail (items below). Revision B's project checks did not run.
+Project checks of revision A on that build: `check-scan-shift` (38 chains), `check-xprop`, `check-outline`, `check-slvt`, `check-channels`, `check-ir-split` (worst total 2.664%) and `check-partition-libs` (within 3.6 ps) pass; `check-utilization`, `check-clock-insertion`, `check-flat-timing`, `check-engine-lib`, `check-recovery-goals` and `check-pins` fail (items below).
 
 The hold-fixing counts of 1.0 are those of `make recovery-figures` on the clean rebuild of release 1.0, which also counts buffers named under a module (3,178 where a count of top-level names gives 2,907).
 
 Open items of release 1.1:
 
-- A clean `make signoff` on main, then `signoff run --release` at every level of both revisions and `make handoff`; none has run. Commits 3c1f77a and 43d6c4c are in no signed-off database yet.
-- The top's hold-fixing cells: 4,237 against 2,820. The scan pass of the top's tree repaired 1,884 scan links with 1,694 buffers, and the ECO 1,335 more scan inputs with 450. That build repaired the top's scan links to 12 ps, the margin of revision B's top session. From commit b456b30 revision A's top takes its own measured margin, 9 ps, and a run of its tree stage then repaired 681 scan links with 586 buffers; the route, ECO and sign-off of that tree have not run.
-- `make check-clock-insertion` on that build: the compressors' registers stood 53 to 73 ps after the top's at SS (bound 30 ps), and flat timing read -0.3 ps of hold into `u_compressor_0`'s deal inputs at FF. The top had balanced each compressor's clock pin against the middle of its view's clock tree path arcs, whose early end is now the SRAMs, 80 ps ahead of the registers at FF; from commit c32a91f it balances against the interface figures (`checks/clock_figures.txt`). The stream partition's tree is 32 ps longer at SS than its 1.0 figure, since its storage sits behind 56 gates, and the figures in `doc/integration.rst` and `checks/clock_figures.txt` are now the release 1.1 ones (238.9 and 139.1 ps). The partitions' and the engine's views describe the SRAMs' early clock in their clock tree path arcs; `make check-partition-libs` and `make check-engine-lib` have not run on release 1.1.
-- `make check-flat-timing` on revision A of that build: FAIL, setup -10.5 ps at SS (`m_axis_tready` into the output stage, +29.1 ps at the top's own sign-off, whose port budgets count from the top's registers alone) and hold -0.3 ps into `u_compressor_0` at FF, with compressor boundary paths under 15 ps. Both follow from the compressors standing late in that build (item above).
+- Release 1.1 is not signed off: a clean `make signoff` with SIGNOFF PASS at all five configurations, every project check passing and both hand-off folders has not run. `make handoff` has not run on release 1.1.
+- The top's boundary skew: `u_compressor_0`'s registers run +38.4 ps after the top's at FF (bound 30 ps, `make check-clock-insertion`), and flat timing reads 10.1 ps of hold into it at FF against the plan's 15 ps at a compressor boundary (`make check-flat-timing`; setup +28.0 ps, hold +1.1 ps overall). The ECO judges each partition's skew at the slow corner alone: its SLVT swaps brought `u_compressor_0` from +27.3 to +16.9 ps at SS and left +30.4 ps at FF in its own session, and routing every net again added about 10 ps. The ECO's balance must judge both corners.
+- `make check-engine-lib`: 35 output arcs of the engine's views, `m_axis_tdata` and `s_axis_tready`, read 10.2 to 13.9 ps earlier than flat timing (bound 10 ps), nearly all at FF; the clock tree arcs are within 5.0 ps. Not traced yet.
+- The top's hold-fixing cells: 2,930 against 2,820 (release 1.0: 5,641). Taking each chain leaf by leaf left no buffered scan link inside a leaf at the tree, but after routing 490 of the 4,203 links inside a leaf carry 972 buffers and 96 of the 521 links between leaves 162 (`runs/make-signoff.rst`). Ordering each leaf's registers by their clock arrival, latest first, is the next attempt; it has not been tried.
 - `make check-utilization`: the stream partition's placed utilization is 43.3% against the plan's 54%, since storage gating took 7,900 cells out of its locked outline. The target is kept and the miss is listed.
-- Revision B's top was built from that revision A top, and its sign-off run was stopped after 26 checks, with `clocks` failed as in revision A.
-- The release 1.0 open items below (Release 1.0 figures) stand, except that the top's M9 straps are cut back to the die from commit f7364b3.
+- `make check-pins` compares both revisions' final databases and fails while revision B's top is missing.
+- The release 1.0 open items below (Release 1.0 figures) stand, except that the top's M9 straps are cut back to the die from commit f7364b3 and the top's setup at `scan_out[12]` is now +19.1 ps.
 
 ### Release 1.0 figures
 
