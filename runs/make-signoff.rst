@@ -363,6 +363,8 @@ The top's tree stage took each chain leaf by leaf (links between leaves 2,519 to
 
 Revision B's top stage stopped in its detailed route (``DRT-1231``: ``u_spine_collect/lane_data_q[0][35]$_DFF_P_/SE`` has no access point), 60% through the first iteration of an incremental route of the changed nets, on a pin of a net that the stage had not touched. Commit 0ab44ce routes every signal net again on its global route, as revision A's ECO does. Revision B's project checks then failed for want of its top, and the make's later calls to the stage would have stopped the same way, so the make was stopped at 00:30 (3 hours 27 minutes), after revision A's sign-off runs and project checks had started; revision A's late checks ran on to their end.
 
+``runs/images/dcmp_1_1_final.png`` is revision A's top of this build after its ECO (``make image-final-dcmp``, reduced to 256 colours).
+
 Project checks of revision A:
 
 .. list-table::

@@ -202,7 +202,7 @@ Two orders were tried on the same placement, each on a run of the tree stage alo
 
 Ordering by arrival made each step's walk cross the chain's whole region, so that a register's QN drove links of up to the region's width; the hold repair then needed more buffers, and at 15 ps it could not meet hold within setup. Taking the chain leaf by leaf keeps the links short and leaves one link between leaves for each leaf that a chain visits. That order is now part of the top's tree stage (``flow/dcmp/cts_post.tcl``), which traces each chain in the database, keeps its first and last register and writes the chain list again; ``scan_check.tcl`` traced all six chains of the trial's database as listed. The functional pass grew by 44 endpoints, since the scan inputs moved between QN nets. The route, the ECO and sign-off of this order run in the clean ``make signoff`` of release 1.1.
 
-Layout pictures of the working build's final databases, written by ``flow/scripts/save_image.tcl`` and reduced to 256 colours: ``runs/images/dcmp_compressor_1_1_final.png``, ``runs/images/dcmp_stream_1_1_final.png`` and ``runs/images/dcmp_1_1_final.png`` (revision A's top after its ECO). The release 1.0 pictures stay beside them.
+Layout pictures of the working build's final databases, written by ``flow/scripts/save_image.tcl`` and reduced to 256 colours: ``runs/images/dcmp_compressor_1_1_final.png``, ``runs/images/dcmp_stream_1_1_final.png`` and ``runs/images/dcmp_1_1_final.png`` (revision A's top after its ECO; since replaced by the top of the first clean build of release 1.1, ``runs/make-signoff.rst``). The release 1.0 pictures stay beside them.
 
 The top's sign-off then ran to its end: 28 checks passed, ``drc``, ``lvs`` and ``goals`` among them (engine 178.54 mW against 182, 16,459 cells against 19,800), and it failed ``clocks`` and ``record``. Revision B's top sign-off was stopped after 26 checks, with ``clocks`` failed on the same three registers (setup +28.7 ps, hold +2.3 ps, own cells 11.41 mW, 4,486 hold-fixing cells).
 
