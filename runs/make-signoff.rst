@@ -390,5 +390,22 @@ Project checks of revision A:
      - FAIL: ``u_compressor_0``'s registers +38.4 ps after the top's at FF (bound 30 ps) and +28.3 ps at SS; the other partitions +12.3 to +19.4 ps at FF and +13.2 to +23.2 ps at SS. The compressor's own tree matches its interface figures (+3.2 and +1.0 ps), and the stream partition's exactly
    * - ``check-flat-timing``
      - FAIL: hold into ``u_compressor_0`` 10.1 ps at FF, under the plan's 15 ps at a compressor boundary; setup +28.0 ps, hold +1.1 ps overall
+   * - ``check-partition-libs``
+     - PASS: hand-off views within 2.7 ps (compressor) and 3.6 ps (stream partition) of flat timing
+   * - ``check-engine-lib``
+     - FAIL: 35 output arcs (``m_axis_tdata``, ``s_axis_tready``) 10.2 to 13.9 ps earlier in the engine's views than in flat timing, nearly all at FF; clock tree arcs within 5.0 ps
+   * - ``check-recovery-goals``
+     - FAIL: top 2,930 hold-fixing cells against 2,820; compressor 1,378 and stream partition 1,555 within their bounds; 11.293 mW outside the partitions (goal 11.5)
+   * - ``check-pins``
+     - FAIL: revision B's top missing (PASS once it was built, below)
 
 Both failures come from ``u_compressor_0``'s clock pin. The ECO's session set its two delay buffers to SLVT to bring the compressor from +27.3 to +16.9 ps against the top at SS, which left it at +30.4 ps at FF, since the ECO judges the skew at the slow corner alone; routing every net again then moved it by about 10 ps more at both corners, as it did in release 1.0 (``doc/integration.rst``, Clocks).
+
+Revision B's top, commit 0ab44ce
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same clone was moved to commit 0ab44ce at 00:30, where every stage but revision B's top stage reported up to date, and ``make FLOW_VARIANT=revb revb-dcmp`` ran that stage again (00:30 to 01:17, 11 threads): the hold repair of its session put 2 buffers on functional paths and 47 on scan links (12 ps), 400 cells were added or resized, and every signal net (21,732) was routed again on its global route, to no violation in 35 minutes 44 seconds. Beside it, revision A's top sign-off ran again with ``--record`` into a folder of its own (5 jobs), since the make's run had failed only on the stale pending row and the record.
+
+Revision B's project checks on the clone's build (``make FLOW_VARIANT=revb`` with the checks named, beside revision B's sign-off run): ``check-outline`` PASS (no shape past any level's die), ``check-pins`` PASS (2,488 ports on kept edges unchanged in 7 comparisons of both revisions' final databases), ``check-slvt`` PASS (0.1%, 0.5%, 0.5%), ``check-channels`` PASS (9.72 um), ``check-xprop`` PASS, ``check-clock-insertion`` PASS (worst boundary skew 19.9 ps at the stream partition, FF; ``u_compressor_0`` +0.4 ps at SS and +14.9 ps at FF), ``check-utilization`` FAIL on the stream partition only (revision B's compressor 55.7% placed, 60.0% final).
+
+Revision B's top keeps revision A's clock tree cells and places, and only its wires were routed again, yet ``u_compressor_0``'s clock pin arrives 26.6 ps earlier at SS and 24.5 ps earlier at FF than in revision A's top (285.2 against 311.8 ps, 190.8 against 215.3 ps). The route of that clock net decides the boundary skew that revision A's check failed on; the ECO measures the skew before it routes every net again.
