@@ -18,7 +18,7 @@ The figures below come from the first clean `make signoff SIGNOFF_RECORD=--relea
 | `dcmp_stream` | SIGNOFF PASS, +42.8 ps, +12.2 ps, 15.43 mW, 26,698 cells, 4,297 hold-fixing cells | **SIGNOFF PASS**, 28 checks, +31.8 ps, +2.0 ps, 7.96 mW, 18,779 cells, 1,555 hold-fixing cells |
 | `dcmp` | SIGNOFF PASS, +1.7 ps, +10.2 ps, 190.44 mW, own cells 15.38 mW, 21,464 cells, 5,641 hold-fixing cells | SIGNOFF FAIL on `clocks` (a stale pending row, removed in 0ab44ce) and `record` (the moved figures), 28 other checks passed with `drc`, `lvs` and `goals`; setup +19.1 ps, hold +1.1 ps, engine 178.46 mW, own cells 11.29 mW, 16,459 cells, 2,930 hold-fixing cells |
 | `dcmp_compressor_revb` | SIGNOFF PASS, +10.8 ps, +7.1 ps, 39.97 mW, 3,030 hold-fixing cells | **SIGNOFF PASS**, 30 checks, +17.1 ps, +10.2 ps, 39.84 mW, 1,335 hold-fixing cells |
-| `dcmp_revb` | SIGNOFF PASS, +28.2 ps, +12.6 ps, 190.75 mW, 5,874 hold-fixing cells | sign-off run under way when this was written; project checks above; 3,330 hold-fixing cells |
+| `dcmp_revb` | SIGNOFF PASS, +28.2 ps, +12.6 ps, 190.75 mW, 5,874 hold-fixing cells | **SIGNOFF PASS**, 30 checks (with `--record`, on the top from commit 0ab44ce), setup +43.8 ps, hold +5.6 ps, engine 178.71 mW, own cells 11.39 mW, 16,459 cells, 3,330 hold-fixing cells |
 
 Release 1.1 targets against that build (goals in `signoff/*.toml` and `checks/recovery_goals.toml`; release 1.0's figure in brackets):
 
@@ -28,7 +28,7 @@ Release 1.1 targets against that build (goals in `signoff/*.toml` and `checks/re
 | Stream partition power, TT workload | at most 10.0 mW | 7.96 mW (15.43) | sign-off `power` and `goals` |
 | Top's own cells at synthesis | at most 19,800 | 16,459 (21,464) | sign-off `size` and `goals` |
 | Engine power outside its partitions | at most 11.5 mW | 11.29 mW (15.38) | `make check-recovery-goals` |
-| Engine power, revisions A and B | at most 182 mW | 178.46 mW (190.44; sign-off `goals` passed) and not measured (190.75) | sign-off `power` |
+| Engine power, revisions A and B | at most 182 mW | 178.46 mW (190.44) and 178.71 mW (190.75); sign-off `goals` passed in both | sign-off `power` |
 | Hold-fixing cells: compressor A, stream, top A | at most 1,589, 2,148, 2,820 | 1,378, 1,555, **2,930 (miss)** | `make check-recovery-goals` |
 | Hold-fixing cells: compressor B, top B | at most 1,515, 2,937 | 1,335, **3,330 (miss)** | compressor: sign-off run's database; top: hold cells counted by name in its final database, as `make recovery-figures` counts them (`make FLOW_VARIANT=revb check-recovery-goals` not run) |
 | No shape past a level's die | none | none at any level of either revision | `make check-outline` |
@@ -44,6 +44,7 @@ Open items of release 1.1:
 - `make check-engine-lib`: 35 output arcs of the engine's views, `m_axis_tdata` and `s_axis_tready`, read 10.2 to 13.9 ps earlier than flat timing (bound 10 ps), nearly all at FF; the clock tree arcs are within 5.0 ps. Not traced yet.
 - The top's hold-fixing cells: 2,930 against 2,820 (release 1.0: 5,641). Taking each chain leaf by leaf left no buffered scan link inside a leaf at the tree, but after routing 490 of the 4,203 links inside a leaf carry 972 buffers and 96 of the 521 links between leaves 162 (`runs/make-signoff.rst`). Ordering each leaf's registers by their clock arrival, latest first, is the next attempt; it has not been tried.
 - `make check-utilization`: the stream partition's placed utilization is 43.3% against the plan's 54%, since storage gating took 7,900 cells out of its locked outline. The target is kept and the miss is listed.
+- `doc/integration.rst`: the figures that follow the tops (the partitions' skew against the top's registers, the engine's insertion delay, power, abstracts) are still release 1.0's, and the stream partition's insertion figures are release 1.1's (238.9 and 139.1 ps, equal in the clean build). They are to be written again from the signed-off release 1.1 tops.
 - The release 1.0 open items below (Release 1.0 figures) stand, except that the top's M9 straps are cut back to the die from commit f7364b3 and the top's setup at `scan_out[12]` is now +19.1 ps.
 
 ### Release 1.0 figures
