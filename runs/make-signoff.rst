@@ -411,3 +411,5 @@ Revision B's project checks on the clone's build (``make FLOW_VARIANT=revb`` wit
 Revision B's top keeps revision A's clock tree cells and places, and only its wires were routed again, yet ``u_compressor_0``'s clock pin arrives 26.6 ps earlier at SS and 24.5 ps earlier at FF than in revision A's top (285.2 against 311.8 ps, 190.8 against 215.3 ps). The route of that clock net decides the boundary skew that revision A's check failed on; the ECO measures the skew before it routes every net again.
 
 ``make signoff-dcmp_revb SIGNOFF_RECORD=--record`` then ran on that top (01:17 to 01:48, 14 jobs): SIGNOFF PASS, 30 checks (``frozen``, ``drc``, ``lvs``, ``ir``, ``levels`` and ``goals`` among them; ``record`` not applicable to a run that records), setup +43.8 ps, hold +5.6 ps, engine 178.71 mW (own cells 11.39 mW against the partitions' runs), 16,459 cells at synthesis. Its final database holds 3,330 hold-fixing cells against the goal's 2,937 (counted by name as ``make recovery-figures`` counts them; 1.0: 5,874). The summaries of this run's sign-off runs are in ``runs/signoff/``.
+
+After that run, ``make FLOW_VARIANT=revb check-recovery-goals check-ir-split check-flat-timing``: ``check-recovery-goals`` FAIL on the top (3,330 against 2,937; compressor 1,335 and stream partition 1,555 pass; 11.398 mW outside the partitions, goal 11.5), ``check-ir-split`` PASS (worst total 2.319%).

@@ -456,3 +456,13 @@ One row for each run that decided something. WNS and TNS are setup at SS after t
      - 0 routing violations, DRC and LVS passed
      - 2,930 hold-fixing cells (5,641), own cells 11.29 mW, engine 178.46 mW; boundary skew +38.4 ps at u_compressor_0 (FF)
      - make-signoff
+   * - release 1.1 clean build, revision B's top stage from commit 0ab44ce
+     - dcmp_revb
+     - GDS, full sign-off with --record, SIGNOFF PASS
+     - +43.8
+     - 0
+     - +5.6
+     - 0
+     - 0 routing violations, DRC and LVS passed
+     - 3,330 hold-fixing cells (5,874), engine 178.71 mW; boundary skew at most 19.9 ps
+     - make-signoff

@@ -30,10 +30,10 @@ Release 1.1 targets against that build (goals in `signoff/*.toml` and `checks/re
 | Engine power outside its partitions | at most 11.5 mW | 11.29 mW (15.38) | `make check-recovery-goals` |
 | Engine power, revisions A and B | at most 182 mW | 178.46 mW (190.44) and 178.71 mW (190.75); sign-off `goals` passed in both | sign-off `power` |
 | Hold-fixing cells: compressor A, stream, top A | at most 1,589, 2,148, 2,820 | 1,378, 1,555, **2,930 (miss)** | `make check-recovery-goals` |
-| Hold-fixing cells: compressor B, top B | at most 1,515, 2,937 | 1,335, **3,330 (miss)** | compressor: sign-off run's database; top: hold cells counted by name in its final database, as `make recovery-figures` counts them (`make FLOW_VARIANT=revb check-recovery-goals` not run) |
+| Hold-fixing cells: compressor B, top B | at most 1,515, 2,937 | 1,335, **3,330 (miss)** | `make FLOW_VARIANT=revb check-recovery-goals` (own cells 11.40 mW, goal 11.5) |
 | No shape past a level's die | none | none at any level of either revision | `make check-outline` |
 
-Project checks of revision A on that build: `check-scan-shift` (38 chains), `check-xprop`, `check-outline`, `check-slvt`, `check-channels`, `check-ir-split` (worst total 2.664%) and `check-partition-libs` (within 3.6 ps) pass; `check-utilization`, `check-clock-insertion`, `check-flat-timing`, `check-engine-lib` and `check-recovery-goals` fail (items below); `check-pins` failed while revision B's top was missing and passes on both revisions' final databases (2,488 ports, 7 comparisons). Revision B's checks on the same build with its top from commit 0ab44ce: `check-outline`, `check-pins`, `check-slvt`, `check-channels`, `check-xprop` and `check-clock-insertion` (worst boundary skew 19.9 ps) pass; `check-utilization` fails on the stream partition as in revision A.
+Project checks of revision A on that build: `check-scan-shift` (38 chains), `check-xprop`, `check-outline`, `check-slvt`, `check-channels`, `check-ir-split` (worst total 2.664%) and `check-partition-libs` (within 3.6 ps) pass; `check-utilization`, `check-clock-insertion`, `check-flat-timing`, `check-engine-lib` and `check-recovery-goals` fail (items below); `check-pins` failed while revision B's top was missing and passes on both revisions' final databases (2,488 ports, 7 comparisons). Revision B's checks on the same build with its top from commit 0ab44ce: `check-outline`, `check-pins`, `check-slvt`, `check-channels`, `check-xprop` `check-clock-insertion` (worst boundary skew 19.9 ps) and `check-ir-split` (worst total 2.319%) pass; `check-utilization` fails on the stream partition as in revision A and `check-recovery-goals` on the top's hold-fixing cells.
 
 The hold-fixing counts of 1.0 are those of `make recovery-figures` on the clean rebuild of release 1.0, which also counts buffers named under a module (3,178 where a count of top-level names gives 2,907).
 
