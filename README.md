@@ -35,6 +35,8 @@ Release 1.1 targets against that build (goals in `signoff/*.toml` and `checks/re
 
 Project checks of revision A on that build: `check-scan-shift` (38 chains), `check-xprop`, `check-outline`, `check-slvt`, `check-channels`, `check-ir-split` (worst total 2.664%) and `check-partition-libs` (within 3.6 ps) pass; `check-utilization`, `check-clock-insertion`, `check-flat-timing`, `check-engine-lib` and `check-recovery-goals` fail (items below); `check-pins` failed while revision B's top was missing and passes on both revisions' final databases (2,488 ports, 7 comparisons). Revision B's checks on the same build with its top from commit 0ab44ce: `check-outline`, `check-pins`, `check-slvt`, `check-channels`, `check-xprop` `check-clock-insertion` (worst boundary skew 19.9 ps) and `check-ir-split` (worst total 2.319%) pass; `check-utilization` fails on the stream partition as in revision A and `check-recovery-goals` on the top's hold-fixing cells.
 
+CI (`.ci/run`) was rehearsed on clean clones with an empty HOME at commits bd0c4a0 and c91b4f6: `ci: 5 passed, 0 failed` both times (53 and 63 minutes at the lowest priority beside the runs above); later commits change only records, the README and `signoff/pending`.
+
 The hold-fixing counts of 1.0 are those of `make recovery-figures` on the clean rebuild of release 1.0, which also counts buffers named under a module (3,178 where a count of top-level names gives 2,907).
 
 Open items of release 1.1:
