@@ -1,19 +1,19 @@
 name,figure,value
 dcmp,bench_cycles_per_block,256
 dcmp,bench_lane_cycles_per_block,1024
-dcmp,cell_area_um2,3791.19
+dcmp,cell_area_um2,3235.62
 dcmp,core_area_um2,90113.5
 dcmp,die_area_um2,90113.5
 dcmp,excepted_endpoints,348
 dcmp,exceptions,16
-dcmp,hold_slack_ns,0.010199
+dcmp,hold_slack_ns,0.001064
 dcmp,max_delays_ns,1
 dcmp,period_ns,1
-dcmp,power_mw,190.443
-dcmp,setup_slack_ns,0.001707
-dcmp,synth_cells,21464
-dcmp,timed_endpoints,21132
-dcmp,wire_length_um,296537
+dcmp,power_mw,178.462
+dcmp,setup_slack_ns,0.019083
+dcmp,synth_cells,16459
+dcmp,timed_endpoints,21140
+dcmp,wire_length_um,290757
 dcmp_compressor,bench_cycles_per_block,256
 dcmp_compressor,bench_lane_cycles_per_block,1024
 dcmp_compressor,cell_area_um2,3191.01
@@ -44,19 +44,19 @@ dcmp_compressor_revb,timed_endpoints,15654
 dcmp_compressor_revb,wire_length_um,145731
 dcmp_revb,bench_cycles_per_block,256
 dcmp_revb,bench_lane_cycles_per_block,1024
-dcmp_revb,cell_area_um2,3808.18
+dcmp_revb,cell_area_um2,3264.78
 dcmp_revb,core_area_um2,87610.3
 dcmp_revb,die_area_um2,87610.3
 dcmp_revb,excepted_endpoints,348
 dcmp_revb,exceptions,16
-dcmp_revb,hold_slack_ns,0.012641
+dcmp_revb,hold_slack_ns,0.005565
 dcmp_revb,max_delays_ns,1
 dcmp_revb,period_ns,1
-dcmp_revb,power_mw,190.752
-dcmp_revb,setup_slack_ns,0.028201
-dcmp_revb,synth_cells,21464
-dcmp_revb,timed_endpoints,21132
-dcmp_revb,wire_length_um,297289
+dcmp_revb,power_mw,178.714
+dcmp_revb,setup_slack_ns,0.043844
+dcmp_revb,synth_cells,16459
+dcmp_revb,timed_endpoints,21140
+dcmp_revb,wire_length_um,293257
 dcmp_stream,bench_cycles_per_block,256
 dcmp_stream,bench_lane_cycles_per_block,1024
 dcmp_stream,cell_area_um2,3434.81

@@ -16,7 +16,7 @@ The figures below come from the first clean `make signoff SIGNOFF_RECORD=--relea
 |---|---|---|
 | `dcmp_compressor` | SIGNOFF PASS, setup +15.0 ps, hold +6.7 ps, 39.91 mW, 3,178 hold-fixing cells | **SIGNOFF PASS**, 29 checks, setup +21.1 ps, hold +11.1 ps, 39.80 mW, 1,378 hold-fixing cells |
 | `dcmp_stream` | SIGNOFF PASS, +42.8 ps, +12.2 ps, 15.43 mW, 26,698 cells, 4,297 hold-fixing cells | **SIGNOFF PASS**, 28 checks, +31.8 ps, +2.0 ps, 7.96 mW, 18,779 cells, 1,555 hold-fixing cells |
-| `dcmp` | SIGNOFF PASS, +1.7 ps, +10.2 ps, 190.44 mW, own cells 15.38 mW, 21,464 cells, 5,641 hold-fixing cells | SIGNOFF FAIL on `clocks` (a stale pending row, removed in 0ab44ce) and `record` (the moved figures), 28 other checks passed with `drc`, `lvs` and `goals`; setup +19.1 ps, hold +1.1 ps, engine 178.46 mW, own cells 11.29 mW, 16,459 cells, 2,930 hold-fixing cells |
+| `dcmp` | SIGNOFF PASS, +1.7 ps, +10.2 ps, 190.44 mW, own cells 15.38 mW, 21,464 cells, 5,641 hold-fixing cells | in the make's run, SIGNOFF FAIL on `clocks` (a stale pending row, removed in 0ab44ce) and `record` (the moved figures), 28 other checks passed with `drc`, `lvs` and `goals`; run again on the same database with `--record` from commit 0ab44ce: **SIGNOFF PASS**, 29 checks; setup +19.1 ps, hold +1.1 ps, engine 178.46 mW, own cells 11.29 mW, 16,459 cells, 2,930 hold-fixing cells |
 | `dcmp_compressor_revb` | SIGNOFF PASS, +10.8 ps, +7.1 ps, 39.97 mW, 3,030 hold-fixing cells | **SIGNOFF PASS**, 30 checks, +17.1 ps, +10.2 ps, 39.84 mW, 1,335 hold-fixing cells |
 | `dcmp_revb` | SIGNOFF PASS, +28.2 ps, +12.6 ps, 190.75 mW, 5,874 hold-fixing cells | **SIGNOFF PASS**, 30 checks (with `--record`, on the top from commit 0ab44ce), setup +43.8 ps, hold +5.6 ps, engine 178.71 mW, own cells 11.39 mW, 16,459 cells, 3,330 hold-fixing cells |
 
@@ -33,7 +33,7 @@ Release 1.1 targets against that build (goals in `signoff/*.toml` and `checks/re
 | Hold-fixing cells: compressor B, top B | at most 1,515, 2,937 | 1,335, **3,330 (miss)** | `make FLOW_VARIANT=revb check-recovery-goals` (own cells 11.40 mW, goal 11.5) |
 | No shape past a level's die | none | none at any level of either revision | `make check-outline` |
 
-Project checks of revision A on that build: `check-scan-shift` (38 chains), `check-xprop`, `check-outline`, `check-slvt`, `check-channels`, `check-ir-split` (worst total 2.664%) and `check-partition-libs` (within 3.6 ps) pass; `check-utilization`, `check-clock-insertion`, `check-flat-timing`, `check-engine-lib` and `check-recovery-goals` fail (items below); `check-pins` failed while revision B's top was missing and passes on both revisions' final databases (2,488 ports, 7 comparisons). Revision B's checks on the same build with its top from commit 0ab44ce: `check-outline`, `check-pins`, `check-slvt`, `check-channels`, `check-xprop` `check-clock-insertion` (worst boundary skew 19.9 ps) and `check-ir-split` (worst total 2.319%) pass; `check-utilization` fails on the stream partition as in revision A and `check-recovery-goals` on the top's hold-fixing cells.
+Project checks of revision A on that build: `check-scan-shift` (38 chains), `check-xprop`, `check-outline`, `check-slvt`, `check-channels`, `check-ir-split` (worst total 2.664%) and `check-partition-libs` (within 3.6 ps) pass; `check-utilization`, `check-clock-insertion`, `check-flat-timing`, `check-engine-lib` and `check-recovery-goals` fail (items below); `check-pins` failed while revision B's top was missing and passes on both revisions' final databases (2,488 ports, 7 comparisons). Revision B's checks on the same build with its top from commit 0ab44ce: `check-outline`, `check-pins`, `check-slvt`, `check-channels`, `check-xprop` `check-clock-insertion` (worst boundary skew 19.9 ps) and `check-ir-split` (worst total 2.319%) pass; `check-utilization` fails on the stream partition as in revision A, `check-recovery-goals` on the top's hold-fixing cells, and `check-flat-timing` on one boundary path (hold out of `u_compressor_1` 14.66 ps at FF against the plan's 15 ps; setup +33.7 ps, hold +4.1 ps overall). `check-scan-shift`, `check-engine-lib` and `check-partition-libs` did not run on revision B.
 
 CI (`.ci/run`) was rehearsed on clean clones with an empty HOME at commits bd0c4a0 and c91b4f6: `ci: 5 passed, 0 failed` both times (53 and 63 minutes at the lowest priority beside the runs above); later commits change only records, the README and `signoff/pending`.
 
@@ -41,8 +41,9 @@ The hold-fixing counts of 1.0 are those of `make recovery-figures` on the clean 
 
 Open items of release 1.1:
 
-- Release 1.1 is not signed off: a clean `make signoff` with SIGNOFF PASS at all five configurations, every project check passing and both hand-off folders has not run. `make handoff` has not run on release 1.1.
+- Release 1.1 is not signed off: each of the five configurations has given SIGNOFF PASS on the clean build (the tops on runs after the make's, above), but a clean `make signoff` with SIGNOFF PASS at all five, every project check passing and both hand-off folders has not run, nor `signoff run --release` on either top. `make handoff` has not run on release 1.1.
 - The top's boundary skew: `u_compressor_0`'s registers run +38.4 ps after the top's at FF (bound 30 ps, `make check-clock-insertion`), and flat timing reads 10.1 ps of hold into it at FF against the plan's 15 ps at a compressor boundary (`make check-flat-timing`; setup +28.0 ps, hold +1.1 ps overall). The ECO judges each partition's skew at the slow corner alone: its SLVT swaps brought `u_compressor_0` from +27.3 to +16.9 ps at SS and left +30.4 ps at FF in its own session, and routing every net again added about 10 ps. The ECO's balance must judge both corners.
+- `make FLOW_VARIANT=revb check-flat-timing`: hold out of `u_compressor_1` 14.66 ps at FF against the plan's 15 ps at a compressor boundary. Revision B's top stage repairs boundary hold to 15 ps in its own session, and the full reroute of every net moved it by 0.34 ps.
 - `make check-engine-lib`: 35 output arcs of the engine's views, `m_axis_tdata` and `s_axis_tready`, read 10.2 to 13.9 ps earlier than flat timing (bound 10 ps), nearly all at FF; the clock tree arcs are within 5.0 ps. Not traced yet.
 - The top's hold-fixing cells: 2,930 against 2,820 (release 1.0: 5,641). Taking each chain leaf by leaf left no buffered scan link inside a leaf at the tree, but after routing 490 of the 4,203 links inside a leaf carry 972 buffers and 96 of the 521 links between leaves 162 (`runs/make-signoff.rst`). Ordering each leaf's registers by their clock arrival, latest first, is the next attempt; it has not been tried.
 - `make check-utilization`: the stream partition's placed utilization is 43.3% against the plan's 54%, since storage gating took 7,900 cells out of its locked outline. The target is kept and the miss is listed.
