@@ -33,7 +33,7 @@ Release 1.1 targets against that build (goals in `signoff/*.toml` and `checks/re
 | Hold-fixing cells: compressor B, top B | at most 1,515, 2,937 | 1,335, **3,330 (miss)** | `make FLOW_VARIANT=revb check-recovery-goals` (own cells 11.40 mW, goal 11.5) |
 | No shape past a level's die | none | none at any level of either revision | `make check-outline` |
 
-Project checks of revision A on that build: `check-scan-shift` (38 chains), `check-xprop`, `check-outline`, `check-slvt`, `check-channels`, `check-ir-split` (worst total 2.664%) and `check-partition-libs` (within 3.6 ps) pass; `check-utilization`, `check-clock-insertion`, `check-flat-timing`, `check-engine-lib` and `check-recovery-goals` fail (items below); `check-pins` failed while revision B's top was missing and passes on both revisions' final databases (2,488 ports, 7 comparisons). Revision B's checks on the same build with its top from commit 0ab44ce: `check-scan-shift`, `check-outline`, `check-pins`, `check-slvt`, `check-channels`, `check-xprop`, `check-clock-insertion` (worst boundary skew 19.9 ps) and `check-ir-split` (worst total 2.319%) pass; `check-utilization` fails on the stream partition as in revision A, `check-recovery-goals` on the top's hold-fixing cells, and `check-flat-timing` on one boundary path (hold out of `u_compressor_1` 14.66 ps at FF against the plan's 15 ps; setup +33.7 ps, hold +4.1 ps overall). `check-engine-lib` and `check-partition-libs` of revision B are not recorded here.
+Project checks of revision A on that build: `check-scan-shift` (38 chains), `check-xprop`, `check-outline`, `check-slvt`, `check-channels`, `check-ir-split` (worst total 2.664%) and `check-partition-libs` (within 3.6 ps) pass; `check-utilization`, `check-clock-insertion`, `check-flat-timing`, `check-engine-lib` and `check-recovery-goals` fail (items below); `check-pins` failed while revision B's top was missing and passes on both revisions' final databases (2,488 ports, 7 comparisons). Revision B's checks on the same build with its top from commit 0ab44ce: `check-scan-shift`, `check-outline`, `check-pins`, `check-slvt`, `check-channels`, `check-xprop`, `check-clock-insertion` (worst boundary skew 19.9 ps) and `check-ir-split` (worst total 2.319%) pass; `check-utilization` fails on the stream partition as in revision A, `check-recovery-goals` on the top's hold-fixing cells, and `check-flat-timing` on one boundary path (hold out of `u_compressor_1` 14.66 ps at FF against the plan's 15 ps; setup +33.7 ps, hold +4.1 ps overall). `check-engine-lib` fails on revision B as on A (47 output arcs of `m_axis_tdata`, `m_axis_tkeep` and `s_axis_tready`, up to 13.8 ps, nearly all at FF); `check-partition-libs` of revision B is not recorded here.
 
 CI (`.ci/run`) was rehearsed on clean clones with an empty HOME at commits bd0c4a0 and c91b4f6: `ci: 5 passed, 0 failed` both times (53 and 63 minutes at the lowest priority beside the runs above); later commits change only records, the README and `signoff/pending`.
 
@@ -44,7 +44,7 @@ Open items of release 1.1:
 - Release 1.1 is not signed off: each of the five configurations has given SIGNOFF PASS on the clean build (the tops on runs after the make's, above), but a clean `make signoff` with SIGNOFF PASS at all five, every project check passing and both hand-off folders has not run, nor `signoff run --release` on either top. `make handoff` has not run on release 1.1.
 - The top's boundary skew: `u_compressor_0`'s registers run +38.4 ps after the top's at FF (bound 30 ps, `make check-clock-insertion`), and flat timing reads 10.1 ps of hold into it at FF against the plan's 15 ps at a compressor boundary (`make check-flat-timing`; setup +28.0 ps, hold +1.1 ps overall). The ECO judges each partition's skew at the slow corner alone: its SLVT swaps brought `u_compressor_0` from +27.3 to +16.9 ps at SS and left +30.4 ps at FF in its own session, and routing every net again added about 10 ps. Revision B's top, with the same tree cells and only its wires routed again, brings that pin 25 ps earlier at both corners (boundary skew at most 19.9 ps), so the route of that clock net decides it. The ECO's balance must judge both corners, on the clock routes that it keeps.
 - `make FLOW_VARIANT=revb check-flat-timing`: hold out of `u_compressor_1` 14.66 ps at FF against the plan's 15 ps at a compressor boundary. Revision B's top stage repairs boundary hold to 15 ps in its own session, and the full reroute of every net moved it by 0.34 ps.
-- `make check-engine-lib`: 35 output arcs of the engine's views, `m_axis_tdata` and `s_axis_tready`, read 10.2 to 13.9 ps earlier than flat timing (bound 10 ps), nearly all at FF; the clock tree arcs are within 5.0 ps. Not traced yet.
+- `make check-engine-lib`: 35 output arcs of the engine's views, `m_axis_tdata` and `s_axis_tready`, read 10.2 to 13.9 ps earlier than flat timing (bound 10 ps), nearly all at FF; the clock tree arcs are within 5.0 ps. Revision B: 47 arcs, up to 13.8 ps, `m_axis_tkeep` too. Not traced yet.
 - The top's hold-fixing cells: 2,930 against 2,820 (release 1.0: 5,641). Taking each chain leaf by leaf left no buffered scan link inside a leaf at the tree, but after routing 490 of the 4,203 links inside a leaf carry 972 buffers and 96 of the 521 links between leaves 162 (`runs/make-signoff.rst`). Ordering each leaf's registers by their clock arrival, latest first, is the next attempt; it has not been tried.
 - `make check-utilization`: the stream partition's placed utilization is 43.3% against the plan's 54%, since storage gating took 7,900 cells out of its locked outline. The target is kept and the miss is listed.
 - `doc/integration.rst`: the figures that follow the tops (the partitions' skew against the top's registers, the engine's insertion delay, power, abstracts) are still release 1.0's, and the stream partition's insertion figures are release 1.1's (238.9 and 139.1 ps, equal in the clean build). They are to be written again from the signed-off release 1.1 tops.
