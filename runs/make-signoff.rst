@@ -412,6 +412,6 @@ Revision B's top keeps revision A's clock tree cells and places, and only its wi
 
 ``make signoff-dcmp_revb SIGNOFF_RECORD=--record`` then ran on that top (01:17 to 01:48, 14 jobs): SIGNOFF PASS, 30 checks (``frozen``, ``drc``, ``lvs``, ``ir``, ``levels`` and ``goals`` among them; ``record`` not applicable to a run that records), setup +43.8 ps, hold +5.6 ps, engine 178.71 mW (own cells 11.39 mW against the partitions' runs), 16,459 cells at synthesis. Its final database holds 3,330 hold-fixing cells against the goal's 2,937 (counted by name as ``make recovery-figures`` counts them; 1.0: 5,874). The summaries of this run's sign-off runs are in ``runs/signoff/``.
 
-After that run, ``make FLOW_VARIANT=revb check-recovery-goals check-ir-split check-flat-timing``: ``check-recovery-goals`` FAIL on the top (3,330 against 2,937; compressor 1,335 and stream partition 1,555 pass; 11.398 mW outside the partitions, goal 11.5), ``check-ir-split`` PASS (worst total 2.319%), ``check-flat-timing`` FAIL on one boundary path: hold out of ``u_compressor_1`` 14.66 ps at FF against the plan's 15 ps (setup +33.7 ps, hold +4.1 ps overall, compressor paths at least 14.7 ps). ``check-scan-shift`` PASS on revision B (38 chains, no mismatch, unknown bit or wrong length). ``make FLOW_VARIANT=revb check-engine-lib``: FAIL, 47 output arcs (41 ``m_axis_tdata``, 3 ``m_axis_tkeep``, 2 ``s_axis_tready`` at FF, 1 ``m_axis_tdata`` at SS) up to 13.8 ps earlier in the views than in flat timing; clock tree arcs within 5.9 ps.
+After that run, ``make FLOW_VARIANT=revb check-recovery-goals check-ir-split check-flat-timing``: ``check-recovery-goals`` FAIL on the top (3,330 against 2,937; compressor 1,335 and stream partition 1,555 pass; 11.398 mW outside the partitions, goal 11.5), ``check-ir-split`` PASS (worst total 2.319%), ``check-flat-timing`` FAIL on one boundary path: hold out of ``u_compressor_1`` 14.66 ps at FF against the plan's 15 ps (setup +33.7 ps, hold +4.1 ps overall, compressor paths at least 14.7 ps). ``check-scan-shift`` PASS on revision B (38 chains, no mismatch, unknown bit or wrong length). ``make FLOW_VARIANT=revb check-engine-lib``: FAIL, 47 output arcs (41 ``m_axis_tdata``, 3 ``m_axis_tkeep``, 2 ``s_axis_tready`` at FF, 1 ``m_axis_tdata`` at SS) up to 13.8 ps earlier in the views than in flat timing; clock tree arcs within 5.9 ps. ``make FLOW_VARIANT=revb check-partition-libs``: PASS (revision B's compressor within 2.2 ps, stream partition 3.6 ps).
 
 Revision A's top sign-off ran again on the same database from commit 0ab44ce with ``--record`` (00:30 to 02:00, 5 jobs, into a folder of its own): SIGNOFF PASS, 29 checks, with the figures of the make's run (+19.1 ps, +1.1 ps, 178.46 mW). ``runs/signoff.csv`` now holds the figures of both tops of this build; its summary is ``runs/signoff/dcmp.txt``.
