@@ -390,6 +390,8 @@ Project checks of revision A:
      - FAIL: ``u_compressor_0``'s registers +38.4 ps after the top's at FF (bound 30 ps) and +28.3 ps at SS; the other partitions +12.3 to +19.4 ps at FF and +13.2 to +23.2 ps at SS. The compressor's own tree matches its interface figures (+3.2 and +1.0 ps), and the stream partition's exactly
    * - ``check-flat-timing``
      - FAIL: hold into ``u_compressor_0`` 10.1 ps at FF, under the plan's 15 ps at a compressor boundary; setup +28.0 ps, hold +1.1 ps overall
+   * - ``check-mutant-proofs``
+     - PASS: every proof
    * - ``check-partition-libs``
      - PASS: hand-off views within 2.7 ps (compressor) and 3.6 ps (stream partition) of flat timing
    * - ``check-engine-lib``

@@ -33,7 +33,7 @@ Release 1.1 targets against that build (goals in `signoff/*.toml` and `checks/re
 | Hold-fixing cells: compressor B, top B | at most 1,515, 2,937 | 1,335, **3,330 (miss)** | `make FLOW_VARIANT=revb check-recovery-goals` (own cells 11.40 mW, goal 11.5) |
 | No shape past a level's die | none | none at any level of either revision | `make check-outline` |
 
-Project checks of revision A on that build: `check-scan-shift` (38 chains), `check-xprop`, `check-outline`, `check-slvt`, `check-channels`, `check-ir-split` (worst total 2.664%) and `check-partition-libs` (within 3.6 ps) pass; `check-utilization`, `check-clock-insertion`, `check-flat-timing`, `check-engine-lib` and `check-recovery-goals` fail (items below); `check-pins` failed while revision B's top was missing and passes on both revisions' final databases (2,488 ports, 7 comparisons). Revision B's checks on the same build with its top from commit 0ab44ce: `check-scan-shift`, `check-outline`, `check-pins`, `check-slvt`, `check-channels`, `check-xprop`, `check-clock-insertion` (worst boundary skew 19.9 ps) and `check-ir-split` (worst total 2.319%) pass; `check-utilization` fails on the stream partition as in revision A, `check-recovery-goals` on the top's hold-fixing cells, and `check-flat-timing` on one boundary path (hold out of `u_compressor_1` 14.66 ps at FF against the plan's 15 ps; setup +33.7 ps, hold +4.1 ps overall). `check-engine-lib` fails on revision B as on A (47 output arcs of `m_axis_tdata`, `m_axis_tkeep` and `s_axis_tready`, up to 13.8 ps, nearly all at FF); `check-partition-libs` passes (revision B's compressor within 2.2 ps, stream partition 3.6 ps).
+Project checks of revision A on that build: `check-scan-shift` (38 chains), `check-xprop`, `check-outline`, `check-slvt`, `check-channels`, `check-ir-split` (worst total 2.664%), `check-partition-libs` (within 3.6 ps) and `check-mutant-proofs` pass; `check-utilization`, `check-clock-insertion`, `check-flat-timing`, `check-engine-lib` and `check-recovery-goals` fail (items below); `check-pins` failed while revision B's top was missing and passes on both revisions' final databases (2,488 ports, 7 comparisons). Revision B's checks on the same build with its top from commit 0ab44ce: `check-scan-shift`, `check-outline`, `check-pins`, `check-slvt`, `check-channels`, `check-xprop`, `check-clock-insertion` (worst boundary skew 19.9 ps) and `check-ir-split` (worst total 2.319%) pass; `check-utilization` fails on the stream partition as in revision A, `check-recovery-goals` on the top's hold-fixing cells, and `check-flat-timing` on one boundary path (hold out of `u_compressor_1` 14.66 ps at FF against the plan's 15 ps; setup +33.7 ps, hold +4.1 ps overall). `check-engine-lib` fails on revision B as on A (47 output arcs of `m_axis_tdata`, `m_axis_tkeep` and `s_axis_tready`, up to 13.8 ps, nearly all at FF); `check-partition-libs` passes (revision B's compressor within 2.2 ps, stream partition 3.6 ps).
 
 CI (`.ci/run`) was rehearsed on clean clones with an empty HOME at commits bd0c4a0 and c91b4f6: `ci: 5 passed, 0 failed` both times (53 and 63 minutes at the lowest priority beside the runs above); later commits change only records, the README and `signoff/pending`.
 
