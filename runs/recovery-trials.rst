@@ -214,3 +214,44 @@ The top's sign-off then ran to its end: 28 checks passed, ``drc``, ``lvs`` and `
     fail: hold slack into u_compressor_1 is 14.300 ps, under the 15 ps margin
 
 The setup miss is ``m_axis_tready`` into ``u_output_stage/m_axis_tdata[29]``, +29.1 ps at the top's own sign-off, whose port budgets count from the mean of the top's registers; flat timing counts them from the mean of every register of the engine, which the late compressors pulled 40 ps later. ``make check-clock-insertion`` gave the cause: the compressors' registers stood 53 to 73 ps after the top's at SS. The top had balanced each compressor's clock pin against the middle of its view's clock tree path arcs, whose early end is now the SRAMs (109.5 to 206.0 ps at FF and 190.5 to 354.1 ps at SS in the view, against a register mean of 188.4 and 325.0 ps). Commit c32a91f balances against the interface figures instead. None of these was run again on a rebuilt top.
+
+Kit hold buffers at the top
+---------------------------
+
+After the first clean build of release 1.1 the top still held 2,930 hold-fixing cells against its bound of 2,820, and revision B's top 3,330 against 2,937. Most of them came in the ECO (``RSZ-0046``: 971 scan inputs to repair on the routed clock), about two BUFx2 on each link that it mended. The kit's hold buffers, HB1xp67 to HB4xp67, give more delay than a BUFx2 for less area, and the platform's ``*xp*`` pattern bars them. The tree stage of the top was run again on the clean build's placement with one of them allowed at a time (a trial dont-use list, not committed; 4 threads, commit f30ec9f otherwise). With all four allowed, the resizer chose HB4xp67, and that run went on to global route in the working build before it was stopped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold buffer allowed
+     - Functional pass, endpoints
+     - Scan pass, endpoints
+     - Hold-fixing cells after the tree
+     - Hold after the tree (FF, SS)
+     - Register spread at SS and FF
+   * - none (clean build)
+     - 603
+     - 438
+     - 1,048 BUFx2
+     - +9.0, +14.1 ps
+     - 61.3, 49.2 ps
+   * - HB1xp67
+     - 603
+     - 410
+     - 831 HB1xp67, 1 BUFx2
+     - -7.4, -18.7 ps (``RSZ-0064``)
+     - 61.3, 49.2 ps
+   * - HB2xp67
+     - 861
+     - 374
+     - 1,427 HB2xp67, 1 BUFx2
+     - +9.0, +14.1 ps
+     - 110.6, 66.3 ps
+   * - HB1xp67 to HB4xp67 (HB4xp67 chosen)
+     - 910
+     - 204
+     - 534 HB4xp67, 1 BUFx2
+     - -4.6, -13.9 ps (``RSZ-0064``)
+     - 78.3, 49.2 ps
+
+With HB4xp67 the global route stage added 100 more and left hold at -25.6 ps at SS (634 hold-fixing cells, against 1,234 BUFx2 in the clean build at the same stage). The repair stopped at the scan enable input of ``u_input_stage/in_credit_q``, a port path that no hold buffer lies on, and the SS miss grew with each stage. With HB2xp67 the functional pass started from 861 endpoints instead of 603, and the spread of the register clocks at SS grew from 61.3 to 110.6 ps. The cells that moved the tree were not traced. None of the three gave fewer cells and met hold, so the kit's hold buffers stay barred, and their pin access was not judged on a routed database.
