@@ -110,7 +110,7 @@ The implementation plan was reviewed before design work by working concrete case
    * - R11-3
      - A scan link X to Y passes in revision A because Y sits on a leaf 5 ps earlier than X. Revision B places the same chain order again in its shorter outline, Y's new leaf is 5 ps late, and the link fails hold at FF.
      - medium
-     - A link met by order or skew in revision A is judged again in revision B, whose compressor repairs its own hold with the same margins, and revision B's hold-cell goal is against its own 1.0 count. The top's chains, taken leaf by leaf after its tree, keep that tree in revision B, whose top stage repairs scan links again to 12 ps.
+     - A link met by order or skew in revision A is judged again in revision B, whose compressor repairs its own hold with the same margins, and revision B's hold-cell goal is against its own 1.0 count. The top's chains, taken leaf by leaf after its tree, keep that tree and its clock wires in revision B, whose top stage repairs scan links again to 12 ps.
      - hold-cell counts of both revisions (``check-recovery-goals``) and revision B's compressor sign-off
    * - R11-4
      - With the compressors unchanged at 39.9 and 40.0 mW, a stream partition at 10.5 mW and a top at 12.0 mW of its own give 182.1 and 182.5 mW, over the engine's 182 mW.

@@ -540,7 +540,7 @@ Scan capture is not a signed-off mode. Every clock gate is an ``ICGx*`` cell beh
 
 Every gate enable is ORed with its level's registered reset, so that a synchronous reset always reaches the registers behind the gate. The storage gates are the exception: the entries have no reset, and a reset clears only the pointers and counts around them.
 
-Each level builds its own ``clk`` tree of LVT buffers (BUFx4, BUFx8 and BUFx12f). The SRAM clock pins are taken off the clock net before the tree is built and joined afterwards to the nearest leaf of the register tree, because the tree builder otherwise balances the macros on a tree of their own and clocks them early against the logic that reads them. The tree is estimated on M5 resistance, the layer it is routed on, rather than the platform's average. Timing repair waits until the tree is built, since the port budgets follow the tree's mean arrival at the registers. From release 1.1 each SRAM's clock pin is driven by a buffer of its own from the point of the tree that leads the registers' mean by 80 ps at FF, because an SRAM input holds 50 ps after the clock. Hold is repaired in two passes, functional paths and then scan links, each to the margin that the measured difference between the flow's repair session and sign-off supports for that level and class (compressor 14 and 13 ps, stream partition 5 and 8 ps, top 4 and 9 ps, and 12 ps for scan links in revision B's top stage, all at FF). Each partition alone and flat timing agree within 0.2 ps inside the partition. Paths across a partition's edge keep 15 ps of hold at the top, since revision B's compressor tree may land up to 10 ps off revision A's under the frozen top. Scan chains walk the flops behind each clock gate together, so that few scan links cross between the subtrees of different gates. At the top, where the tree has over 200 leaves, each chain's inner flops are taken again leaf by leaf once the tree is built, since a scan link between two leaves carries their skew and the derate of their separate tree paths, and a link inside a leaf needs no hold buffer. At the top, each partition's clock pin is a macro sink whose insertion delay comes from its timing view.
+Each level builds its own ``clk`` tree of LVT buffers (BUFx4, BUFx8 and BUFx12f). The SRAM clock pins are taken off the clock net before the tree is built and joined afterwards to the nearest leaf of the register tree, because the tree builder otherwise balances the macros on a tree of their own and clocks them early against the logic that reads them. The tree is estimated on M5 resistance, the layer it is routed on, rather than the platform's average. Timing repair waits until the tree is built, since the port budgets follow the tree's mean arrival at the registers. From release 1.1 each SRAM's clock pin is driven by a buffer of its own from the point of the tree that leads the registers' mean by 80 ps at FF, because an SRAM input holds 50 ps after the clock. Hold is repaired in two passes, functional paths and then scan links, each to the margin that the measured difference between the flow's repair session and sign-off supports for that level and class (compressor 14 and 13 ps, stream partition 5 and 8 ps, top 4 and 9 ps, and 12 ps for scan links in revision B's top stage, all at FF). Each partition alone and flat timing agree within 0.2 ps inside the partition. Paths across a partition's edge keep 15 ps of hold at the top, since revision B's compressor tree may land up to 10 ps off revision A's under the frozen top. Scan chains walk the flops behind each clock gate together, so that few scan links cross between the subtrees of different gates. At the top, where the tree has over 200 leaves, each chain's inner flops are taken again leaf by leaf once the tree is built, latest clock first within a leaf, since a scan link between two leaves carries their skew and the derate of their separate tree paths, and a link inside a leaf then needs no hold buffer. The top's extra hold margin at the registers that capture compressor outputs applies to their functional inputs only. Their scan inputs, fed from the register before them on the chain, are repaired with the scan-link margin. The top's ECO balances each partition's clock pin against the top's registers at SS and at FF, on clock wires that it keeps when it routes the other nets again. At the top, each partition's clock pin is a macro sink whose insertion delay comes from its timing view.
 
 Each reset is asserted asynchronously and released through ``dcmp_reset_sync``, whose flops have asynchronous set and reset, are kept off the scan chains and are bypassed by ``test_mode``. Below the synchronizer the reset is a registered signal, and it is registered again inside each partition. Every scanned flop uses a synchronous reset, because the ASAP7 scan flops have no asynchronous reset. What a reset of one clock alone does, and each reset's minimum length, are given in the interface specification (Resets).
 

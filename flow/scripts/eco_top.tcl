@@ -56,13 +56,15 @@ global_route -start_incremental
 # PARTITION CLOCK PINS
 # The routed clock tree of the top came out faster than the tree builder's
 # estimate, while the partitions' insertion is fixed by their interface
-# figures (DCMP_CLOCK_FIGURES, cts_post.tcl), so the
-# partitions now stand late against the top's registers. A delay buffer that
-# sits between two others in a partition's chain is taken out, which saves
-# exactly its own delay, since all of them stand together. The first and the
-# last drive long wires and stay, and are made SLVT where the chain has no
-# middle buffer left to take out. A stronger buffer was slower, since its
-# input loads the tree's leaf.
+# figures (DCMP_CLOCK_FIGURES, cts_post.tcl), so the partitions now stand
+# late against the top's registers. Each partition is brought within the
+# target at both corners, since a wire-heavy clock path stands later at FF
+# than at SS: balanced at SS alone, u_compressor_0 stood +16.9 ps at SS and
+# +30.4 ps at FF. A delay buffer other than the last, which drives the wire
+# to the pin, is taken out, which saves exactly its own delay, since all of
+# them stand together. A removal that would put either corner more than the
+# target early is skipped. The buffers left are then made SLVT. A stronger
+# buffer was slower, since its input loads the tree's leaf.
 proc dcmp_insertion_figure { master corner } {
   set stream [open $::env(DCMP_CLOCK_FIGURES)]
   set lines [split [read $stream] "\n"]
@@ -91,6 +93,14 @@ proc dcmp_skew { inst corner } {
     [dcmp_insertion_figure [[$inst getMaster] getName] $corner] }]
 }
 
+proc dcmp_skews { inst } {
+  return [dict create slow [dcmp_skew $inst slow] fast [dcmp_skew $inst fast]]
+}
+
+proc dcmp_latest { skews } {
+  return [tcl::mathfunc::max {*}[dict values $skews]]
+}
+
 set changed_nets {}
 set removed_cells {}
 set skew_target 20.0
@@ -99,16 +109,23 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$inst getName]
-  set skew [dcmp_skew $inst slow]
+  set skews [dcmp_skews $inst]
   set chain [lsort [lmap buffer [$block getInsts] {
     expr { [string match "${name}_clock_delay_*" [$buffer getName]] ? [$buffer getName] : [continue] }
   }]]
-  foreach buffer_name [lrange $chain 1 end-1] {
-    if { $skew <= $skew_target } {
+  foreach buffer_name [lrange $chain 0 end-1] {
+    if { [dcmp_latest $skews] <= $skew_target } {
       break
     }
+    set after {}
+    foreach corner {slow fast} {
+      set saving [expr { [dcmp_arrival $buffer_name/Y $corner] - [dcmp_arrival $buffer_name/A $corner] }]
+      dict set after $corner [expr { [dict get $skews $corner] - $saving }]
+    }
+    if { [tcl::mathfunc::min {*}[dict values $after]] < -$skew_target } {
+      continue
+    }
     set buffer [$block findInst $buffer_name]
-    set saving [expr { [dcmp_arrival $buffer_name/Y slow] - [dcmp_arrival $buffer_name/A slow] }]
     set input_net [[$buffer findITerm A] getNet]
     set output_net [[$buffer findITerm Y] getNet]
     foreach iterm [$output_net getITerms] {
@@ -121,21 +138,23 @@ foreach inst [$block getInsts] {
     odb::dbNet_destroy $output_net
     lappend removed_cells $buffer_name
     lappend changed_nets [$input_net getName]
-    set skew [expr { $skew - $saving }]
-    utl::info FLW 982 [format "eco: %s removed, %.1f ps earlier at the slow corner" $buffer_name $saving]
+    set skews $after
+    utl::info FLW 982 [format "eco: %s removed, skew %+.1f ps at SS and %+.1f ps at FF" $buffer_name \
+      [dict get $skews slow] [dict get $skews fast]]
   }
   foreach buffer_name [lreverse $chain] {
-    if { $skew <= $skew_target || $buffer_name in $removed_cells } {
+    if { [dcmp_latest $skews] <= $skew_target || $buffer_name in $removed_cells } {
       continue
     }
     set buffer [$block findInst $buffer_name]
     $buffer swapMaster [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
-    set skew [dcmp_skew $inst slow]
-    utl::info FLW 987 [format "eco: %s made SLVT, skew %.1f ps at the slow corner" $buffer_name $skew]
+    set skews [dcmp_skews $inst]
+    utl::info FLW 987 [format "eco: %s made SLVT, skew %+.1f ps at SS and %+.1f ps at FF" $buffer_name \
+      [dict get $skews slow] [dict get $skews fast]]
   }
   foreach corner {slow fast} {
     utl::info FLW 983 [format "eco: %s registers %+.1f ps against the top's at the %s corner" \
-      $name [dcmp_skew $inst $corner] $corner]
+      $name [dict get $skews $corner] $corner]
   }
 }
 
@@ -204,6 +223,46 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 990 "eco: $partition_input_buffers partition inputs over $partition_input_limit ps buffered"
 
+# ENGINE OUTPUTS
+# The engine's Liberty views time an output along its driver's table at the
+# load, without the resistance of the wire to the pin, so an output driven
+# from afar read up to 13.9 ps early at FF against flat timing
+# (m_axis_tdata[48], 2.8 kohm of M2 from a port buffer 85 um away). Every
+# functional output whose driver stands more than 60 um from its pin gets a
+# BUFx2 3 um inside the die, so that the long wire lies inside the view's
+# own arcs. Scan outputs keep their budget and are left alone.
+set die [$block getDieArea]
+set output_reach [expr { 60 * $micron }]
+set inset [expr { 3 * $micron }]
+set output_buffers 0
+foreach bterm [$block getBTerms] {
+  if { [$bterm getIoType] != "OUTPUT" || [string match scan_* [$bterm getName]] } {
+    continue
+  }
+  set driver ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getBBox]
+    }
+  }
+  if { $driver == "" } {
+    continue
+  }
+  set pin [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set x [expr { ([$pin xMin] + [$pin xMax]) / 2 }]
+  set y [expr { ([$pin yMin] + [$pin yMax]) / 2 }]
+  set distance [expr { abs($x - ([$driver xMin] + [$driver xMax]) / 2) + abs($y - ([$driver yMin] + [$driver yMax]) / 2) }]
+  if { $distance <= $output_reach } {
+    continue
+  }
+  set x [expr { min(max($x, [$die xMin] + $inset), [$die xMax] - $inset) }]
+  set y [expr { min(max($y, [$die yMin] + $inset), [$die yMax] - $inset) }]
+  insert_buffer -net [get_nets [[$bterm getNet] getName]] -buffer_cell BUFx2_ASAP7_75t_L -buffer_name engine_output \
+    -location [list [expr { double($x) / $micron }] [expr { double($y) / $micron }]]
+  incr output_buffers
+}
+utl::info FLW 1022 "eco: $output_buffers engine outputs over 60 um from their driver buffered at the pin"
+
 # A placement estimate read a new net's transition over 10% low against
 # its routed extraction (partition_input9903/A, 324.8 ps at sign-off after
 # a repair with a 10% margin), so the repair keeps 25%. A wire over 250 um
@@ -215,14 +274,19 @@ dcmp_eco_summary slew
 repair_design -slew_margin 25 -cap_margin 10 -max_wire_length 250 -verbose
 dcmp_eco_summary "slew again"
 
-# COMPRESSOR BOUNDARY
+# PARTITION BOUNDARY
 # The plan keeps 15 ps of hold on every path out of a compressor. The
 # compressor's fast view has one delay per output arc, the late one without
 # derate, and the top derates it by 0.95 for hold; the partition's own early
 # analysis gives 6 to 16 ps less on its 149 outputs. With 10 ps of extra
-# margin here, flat timing still read 13.9 ps on two such paths. The top's
-# registers that capture compressor outputs get 20 ps more hold uncertainty
-# for the repair only; those paths have over 400 ps of setup slack.
+# margin here, flat timing still read 13.9 ps on two such paths, and with
+# 20 ps 12.6 ps (u_compressor_2/collect_data[23]). The stream partition's
+# view reads its outputs early in the same way: repaired with the level's
+# own margin, its outputs into the output stage read -9.1 ps in flat timing
+# once its clock pin had landed 13 ps earlier against the top's registers
+# than in release 1.1's first clean build. The top's registers that capture
+# a partition's outputs get 25 ps more hold uncertainty for the repair only;
+# those paths have over 300 ps of setup slack.
 # Every path across a partition's edge is repaired to the boundary margin
 # (DCMP_BOUNDARY_HOLD_MARGIN), above the margin of paths inside the level,
 # because revision B's compressor tree may land up to 10 ps off revision A's
@@ -230,7 +294,7 @@ dcmp_eco_summary "slew again"
 set boundary_hold_extra [expr { $::env(DCMP_BOUNDARY_HOLD_MARGIN) - $::env(HOLD_SLACK_MARGIN) }]
 set pending {}
 foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] == "dcmp_compressor" } {
+  if { [[$inst getMaster] getName] in {dcmp_compressor dcmp_stream} } {
     foreach iterm [$inst getITerms] {
       if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
         lappend pending [$iterm getNet]
@@ -240,6 +304,7 @@ foreach inst [$block getInsts] {
 }
 set seen {}
 set boundary_clock_pins {}
+set boundary_scan_clock_pins {}
 while { [llength $pending] > 0 } {
   set net [lindex $pending 0]
   set pending [lrange $pending 1 end]
@@ -256,7 +321,11 @@ while { [llength $pending] > 0 } {
       continue
     }
     if { [$cell findITerm CLK] != "NULL" } {
-      lappend boundary_clock_pins [get_pins [$cell getName]/CLK]
+      if { [[$load getMTerm] getName] == "SI" } {
+        lappend boundary_scan_clock_pins [get_pins [$cell getName]/CLK]
+      } else {
+        lappend boundary_clock_pins [get_pins [$cell getName]/CLK]
+      }
       continue
     }
     foreach output [$cell getITerms] {
@@ -266,8 +335,27 @@ while { [llength $pending] > 0 } {
     }
   }
 }
-set_clock_uncertainty -hold [expr { 10 + 20 + $boundary_hold_extra }] [lsort -unique $boundary_clock_pins]
-utl::info FLW 988 "eco: [llength [lsort -unique $boundary_clock_pins]] registers capture compressor outputs"
+set boundary_clock_pins [lsort -unique $boundary_clock_pins]
+set boundary_scan_clock_pins [lsort -unique $boundary_scan_clock_pins]
+set_clock_uncertainty -hold [expr { 10 + $boundary_hold_extra }] $boundary_scan_clock_pins
+set_clock_uncertainty -hold [expr { 10 + 25 + $boundary_hold_extra }] $boundary_clock_pins
+utl::info FLW 988 "eco: [llength $boundary_clock_pins] registers capture partition outputs,\
+  [llength $boundary_scan_clock_pins] a partition's scan output"
+
+# The uncertainty at a capturing register's clock pin reaches its scan input
+# too, where the link comes from the register before it on the chain. In
+# release 1.1's first clean build the scan pass repaired 971 scan inputs,
+# led by the collect registers, and put 972 buffers on 490 links inside a
+# leaf, where the routed clock had left every link at least 9 ps of hold
+# (median 15.9 ps) before this stage. Once the
+# functional paths are repaired, those registers go back to the
+# specification's uncertainty for the scan pass, and a register whose scan
+# input a partition drives keeps the boundary margin.
+proc dcmp_boundary_hold { functional scan extra args } {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$args -verbose
+  set_clock_uncertainty -hold 10 $functional
+  set_clock_uncertainty -hold [expr { 10 + $extra }] $scan
+}
 
 # PARTITION SCAN INPUTS
 # Flat timing read the path from scan_in[12] into a compressor's scan input
@@ -295,7 +383,8 @@ set_clock_uncertainty -hold [expr { 10 + $boundary_hold_extra }] $partition_cloc
 # (GRT-0703, no segment connects to the pin position).
 repair_timing -setup -setup_margin 10 -skip_buffer_removal -verbose
 source $::env(DCMP_SCRIPTS)/hold_repair.tcl
-dcmp_repair_hold -setup_margin 25
+dcmp_hold_passes [list dcmp_boundary_hold $boundary_clock_pins $boundary_scan_clock_pins $boundary_hold_extra] \
+  -setup_margin 25
 dcmp_eco_summary repaired
 
 # LEGALIZATION
@@ -350,14 +439,17 @@ utl::info FLW 985 "eco: [llength $removed_cells] clock delay buffers removed, $r
 global_route -end_incremental
 
 # ROUTING
-# The whole design is routed again on the kept global routes. An incremental
+# Every signal net is routed again on the kept global routes. An incremental
 # routing of the 1,021 changed nets stopped in its third iteration on a pin
 # of an untouched net with no new cell near it,
 # u_apb_regs/event_ack$_SDFFE_PP0P_/SI (DRT-1231: no access point), and a
 # second detailed_route in the same session then stalled at 202 violations.
+# The clock nets keep their wires unless an edit above touched them, since
+# the partitions were balanced on those wires. Routed again, they left
+# u_compressor_0 11 ps later at SS and 8 ps at FF than it was balanced.
 set destroyed 0
 foreach net [$block getNets] {
-  if { [$net getSigType] ni {POWER GROUND} && [$net getWire] != "NULL" } {
+  if { [$net getSigType] ni {POWER GROUND CLOCK} && [$net getWire] != "NULL" } {
     odb::dbWire_destroy [$net getWire]
     incr destroyed
   }

@@ -129,7 +129,7 @@ dcmp_revb_summary start
 # A first revision B top read -2 ps of hold at FF at sign-off, from
 # u_compressor_1/collect_data[118] into u_spine_collect, where this session
 # read +1.2 ps. As in revision A's ECO stage, the top's registers that capture
-# compressor outputs get 20 ps more hold uncertainty for the repair only,
+# partition outputs get 25 ps more hold uncertainty for the repair only,
 # since the compressor's fast view reads its outputs early, and hold is
 # repaired with the flow's margin, leaving 25 ps of setup slack. New nets get
 # a placement estimate, while the others keep their extraction. Paths across
@@ -143,7 +143,7 @@ foreach inst [$block getInsts] {
 }
 set pending {}
 foreach inst [$block getInsts] {
-  if { [$inst getMaster] == $new_master } {
+  if { [$inst getMaster] == $new_master || [[$inst getMaster] getName] == "dcmp_stream" } {
     foreach iterm [$inst getITerms] {
       if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
         lappend pending [$iterm getNet]
@@ -153,6 +153,7 @@ foreach inst [$block getInsts] {
 }
 set seen {}
 set captures {}
+set scan_captures {}
 while { [llength $pending] > 0 } {
   set pending [lassign $pending net]
   if { [dict exists $seen [$net getName]] } {
@@ -165,7 +166,11 @@ while { [llength $pending] > 0 } {
       continue
     }
     if { [$cell findITerm CLK] != "NULL" } {
-      lappend captures [get_pins [$cell getName]/CLK]
+      if { [[$load getMTerm] getName] == "SI" } {
+        lappend scan_captures [get_pins [$cell getName]/CLK]
+      } else {
+        lappend captures [get_pins [$cell getName]/CLK]
+      }
       continue
     }
     foreach output [$cell getITerms] {
@@ -176,8 +181,11 @@ while { [llength $pending] > 0 } {
   }
 }
 set captures [lsort -unique $captures]
-set_clock_uncertainty -hold [expr { 10 + 20 + $boundary_hold_extra }] $captures
-utl::info FLW 1011 "revb_top: [llength $captures] registers capture compressor outputs"
+set scan_captures [lsort -unique $scan_captures]
+set_clock_uncertainty -hold [expr { 10 + $boundary_hold_extra }] $scan_captures
+set_clock_uncertainty -hold [expr { 10 + 25 + $boundary_hold_extra }] $captures
+utl::info FLW 1011 "revb_top: [llength $captures] registers capture partition outputs,\
+  [llength $scan_captures] a partition's scan output"
 set partition_clock_pins {}
 foreach inst [$block getInsts] {
   if { [$inst isBlock] && ![string match fakeram_* [[$inst getMaster] getName]] } {
@@ -185,8 +193,17 @@ foreach inst [$block getInsts] {
   }
 }
 set_clock_uncertainty -hold [expr { 10 + $boundary_hold_extra }] $partition_clock_pins
+# As in revision A's ECO stage, the capturing registers' scan inputs are
+# repaired with the specification's uncertainty, except where a partition
+# drives them.
+proc dcmp_boundary_hold { functional scan extra args } {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$args -verbose
+  set_clock_uncertainty -hold 10 $functional
+  set_clock_uncertainty -hold [expr { 10 + $extra }] $scan
+}
 source $::env(DCMP_SCRIPTS)/hold_repair.tcl
-dcmp_repair_hold -setup_margin 25 -skip_buffer_removal
+dcmp_hold_passes [list dcmp_boundary_hold $captures $scan_captures $boundary_hold_extra] \
+  -setup_margin 25 -skip_buffer_removal
 dcmp_revb_summary repaired
 
 # Only new and resized cells move, so the rest of the routing stays valid.
@@ -271,11 +288,14 @@ if { [llength $rerouted] > 0 } {
   # on a pin of an untouched net, u_spine_collect/lane_data_q[0][35]$_DFF_P_/SE
   # (DRT-1231: no access point among the kept wires), in release 1.1's
   # first clean build. As in the top's ECO stage, every signal net is now
-  # routed again on its global route.
+  # routed again on its global route. The clock nets keep revision A's
+  # wires unless they are in the list above, whose wires are gone already.
+  # Routed again, they put u_compressor_0's pin 25 ps earlier at FF than in
+  # revision A.
   set destroyed 0
   set unguided 0
   foreach net [$block getNets] {
-    if { [$net getSigType] in {POWER GROUND} } {
+    if { [$net getSigType] in {POWER GROUND CLOCK} } {
       continue
     }
     if { [llength [$net getGuides]] == 0 } {
