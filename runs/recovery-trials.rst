@@ -255,3 +255,57 @@ After the first clean build of release 1.1 the top still held 2,930 hold-fixing 
      - 78.3, 49.2 ps
 
 With HB4xp67 the global route stage added 100 more and left hold at -25.6 ps at SS (634 hold-fixing cells, against 1,234 BUFx2 in the clean build at the same stage). The repair stopped at the scan enable input of ``u_input_stage/in_credit_q``, a port path that no hold buffer lies on, and the SS miss grew with each stage. With HB2xp67 the functional pass started from 861 endpoints instead of 603, and the spread of the register clocks at SS grew from 61.3 to 110.6 ps. The cells that moved the tree were not traced. None of the three gave fewer cells and met hold, so the kit's hold buffers stay barred, and their pin access was not judged on a routed database.
+
+Top ECO after the first clean build
+-----------------------------------
+
+The first clean build of release 1.1 (``runs/make-signoff.rst``) left four items at the top: ``u_compressor_0``'s registers +38.4 ps after the top's at FF (bound 30 ps), 10.1 ps of hold into it in flat timing against the plan's 15 ps, 35 output arcs of the engine's views 10.2 to 13.9 ps early, and 2,930 hold-fixing cells against the bound of 2,820. Each was traced on that build and changed in commit 4de2bd4. The runs below were made in the working build, a copy of the clean build in the same clone (``/var/cache/dcmp/clean11``, 11 threads for the top, 4 for the trial of the ECO alone).
+
+Boundary skew. The ECO balanced each partition's clock pin at SS alone. Its SLVT swaps brought ``u_compressor_0`` to +16.9 ps at SS and left +30.4 ps at FF in its own session, and the clock path to that pin is heavier in wire than the others, so it stands later at FF. The ECO now judges both corners, may take out any delay buffer of a chain but the last, and keeps the clock nets' wires when it routes the other nets again. A trial of the ECO alone on the clean build's routed top took out ``u_compressor_0``'s first delay buffer (-5.1 ps at SS and +16.0 ps at FF in its session), and ``make check-clock-insertion`` on its routed result passed with a worst boundary skew of 21.9 ps (``u_compressor_0`` +11.7 ps at SS and +21.9 ps at FF). The session still reads a partition's pin 4 to 17 ps earlier against the top's registers than the check does on the routed result. That difference was not traced.
+
+Engine outputs. The engine's views time an output along its driver's table at the load and leave out the resistance of the wire from the driver to the pin. At zero load the view and flat timing agree exactly (``m_axis_tdata[48]``, 447.2 ps at FF on both sides). With the check's 10 fF load the view adds 10.3 ps from the driver's table and flat timing 24.2 ps, 23.5 of them in 2.76 kohm of M2 from a port buffer 85 um away. Over the 147 AXI outputs the difference follows the port wire's resistance, about -5.3 ps a kohm at FF. In release 1.1 the output stage shrank under storage clock gating and its registers and port buffers sit 26 um further from the east edge than in release 1.0 (median port wire 83 um against 56 um). Every driver stands either within 4.5 um or more than 77 um from its pin. The ECO now places a BUFx2 3 um inside the die in front of each functional output whose driver is more than 60 um away, 141 ports in both revisions. On a copy of the clean build's top with those buffers, timed on a placement estimate at FF, the worst output arc of the view came within 0.5 ps of flat timing, against 10.5 to 20.6 ps before on the same estimate.
+
+Scan order inside a leaf. At the tree stage the chains are now taken leaf by leaf with each leaf's registers latest clock first at FF. On the clean build's placement the scan pass repaired 410 scan inputs with 317 buffers at the tree (438 and 306 before) and 56 with 54 at global route (131 and 130), and the routed top before its ECO had no buffered link inside a leaf in either order.
+
+Boundary margin at scan inputs. On the routed top before its ECO, timed with its own extraction and the flow's constraints, every one of the 4,201 scan links inside a leaf had at least 9 ps of hold at FF (median 15.9 ps), yet the clean build's ECO put 972 buffers on 490 of them. Its scan pass started from 971 scan inputs, led by ``u_spine_collect/lane_data_q``. Those are the registers that capture compressor outputs, whose clock pins carry 31 ps of extra hold uncertainty for the functional repair, and a pin's uncertainty reaches its scan input too. The ECO now sets those registers back to the specification's uncertainty after the functional pass, and a register whose scan input a partition drives keeps the boundary margin. Revision B's top stage does the same.
+
+Stream partition outputs. With the scan inputs repaired apart, the rebuilt top's ECO left flat timing (``make check-flat-timing`` on the ECO's own extraction) at -9.1 ps of hold from ``u_stream/u_byte_funnel/out_keep[5]`` into ``u_output_stage/capture_keep[5]``, over 330 endpoints under 15 ps, and 12.6 ps out of ``u_compressor_2``. The stream partition's clock pin had landed 13 ps earlier against the top's registers than in the clean build, and its fast view reads its outputs early as the compressor's does, so its capturing registers had been repaired with the level's own 4 ps margin. The registers that capture any partition's outputs now get the boundary margin and 25 ps of extra hold uncertainty for the repair (20 ps before), in revision A's ECO and revision B's top stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top ECO (revision A)
+     - Scan pass, endpoints
+     - Hold-fixing cells
+     - Worst boundary skew
+     - Flat timing
+   * - clean build, commit f2c3b9f
+     - 971
+     - 2,930
+     - 38.4 ps (FAIL)
+     - hold into ``u_compressor_0`` 10.1 ps (FAIL)
+   * - tree latest first, balance at both corners, kept clock wires, engine outputs buffered (stopped in its route)
+     - 858
+     - not counted
+     - not measured
+     - not run
+   * - the same, scan inputs of the capturing registers at the specification's uncertainty
+     - 198
+     - 1,653
+     - 20.6 ps (PASS)
+     - hold -9.1 ps out of ``u_stream`` (FAIL)
+   * - the same, stream outputs in the boundary, 25 ps extra (commit 4de2bd4)
+     - 195
+     - 2,316
+     - 22.0 ps (PASS)
+     - PASS, setup +7.7 ps, hold +4.1 ps, compressor paths at least 23.5 ps
+
+The flat timing of the third row comes from the ECO's own extraction (``6_final.spef``), since sign-off did not run on it. No link inside a leaf carries a hold buffer in the last two, and 82 of the 521 links between leaves carry 95.
+
+Sign-off of the last row (``make signoff-dcmp SIGNOFF_RECORD=--record``, ``runs/signoff/dcmp.txt``) passed 28 checks, DRC, LVS, IR (1.90%) and goals among them, and failed ``slack`` on one output budget::
+
+    fail output_setup/func/SS: -0.002431 ns (at least 0), u_compressor_3/scan_out[1] to scan_out[13]; 1 of 210 endpoints miss
+
+Hold is +5.7 ps at FF and the engine draws 178.49 mW. In the first clean build the same path read +19.1 ps. Its four buffers (``place3970`` to ``place3972``, ``place2088``) are the base run's, and their wires, routed again in the ECO, came out 25.6 ps slower. The ECO's session does not see that, since it reads the wires before it routes them again. Flat timing, which times the compressor's own netlist, reads +7.7 ps of setup at worst. The late checks of revision A on this build, on sign-off's extraction, all passed: ``check-flat-timing`` (as above), ``check-engine-lib`` (within 3.6 ps, every AXI output within 0.8 ps), ``check-ir-split`` (2.664%) and ``check-recovery-goals`` (2,316 hold-fixing cells, 11.32 mW outside the partitions). The database checks passed too, but for ``check-utilization`` on the stream partition: ``check-clock-insertion`` (22.0 ps), ``check-scan-shift``, ``check-xprop``, ``check-outline``, ``check-slvt``, ``check-channels`` and ``check-mutant-proofs``.
+
+The working build's ECO ran three times on this commit. The make that built it wrote its stamp at 05:42. A make of the database checks that had started before the change, and so held the older script's hash, found the stamp stale and ran the ECO again with the file as it then stood (the new script), and a make of revision B then started a third run, which was stopped; the stamp was written again by hand with the new hash. Sign-off read the first run's database, and the late checks and revision B's top the second's (the engine's views were written while the second run ended, and ``check-engine-lib`` held them to flat timing of the second within 3.6 ps). Both give 2,316 hold-fixing cells and a netlist of the same size; they were not compared byte for byte. The tree stage ran with ``flow/dcmp/cts_post.tcl`` as committed but for the wording of one comment.

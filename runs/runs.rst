@@ -466,3 +466,33 @@ One row for each run that decided something. WNS and TNS are setup at SS after t
      - 0 routing violations, DRC and LVS passed
      - 3,330 hold-fixing cells (5,874), engine 178.71 mW; boundary skew at most 19.9 ps
      - make-signoff
+   * - top tree stage with the kit's hold buffers allowed (HB1xp67, HB2xp67, HB1xp67 to HB4xp67)
+     - dcmp
+     - clock tree (HB4xp67 to global route)
+     - +0.7, +4.3, +1.9
+     - 0
+     - -18.7, +9.0, -13.9 ps (HB4xp67 -25.6 ps at SS at global route)
+     - not run
+     - not run
+     - 832, 1,428 and 535 hold-fixing cells at the tree (1,048 with BUFx2)
+     - recovery-trials
+   * - top ECO alone on the clean build's routed top, balance at both corners, clock wires kept
+     - dcmp
+     - GDS database, no sign-off
+     - not run
+     - not run
+     - not run
+     - 0
+     - 0 routing violations
+     - boundary skew 21.9 ps (38.4)
+     - recovery-trials
+   * - top from its tree stage, commit 4de2bd4 (working build)
+     - dcmp
+     - GDS, sign-off with --record: FAIL on one output budget
+     - -2.4 (``scan_out[13]``, func SS)
+     - -2.4
+     - see make-signoff
+     - 0
+     - 0 routing violations
+     - 2,316 hold-fixing cells (2,930); boundary skew 22.0 ps
+     - recovery-trials

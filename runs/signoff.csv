@@ -1,19 +1,19 @@
 name,figure,value
 dcmp,bench_cycles_per_block,256
 dcmp,bench_lane_cycles_per_block,1024
-dcmp,cell_area_um2,3235.62
+dcmp,cell_area_um2,3199.51
 dcmp,core_area_um2,90113.5
 dcmp,die_area_um2,90113.5
 dcmp,excepted_endpoints,348
 dcmp,exceptions,16
-dcmp,hold_slack_ns,0.001064
+dcmp,hold_slack_ns,0.005684
 dcmp,max_delays_ns,1
 dcmp,period_ns,1
-dcmp,power_mw,178.462
-dcmp,setup_slack_ns,0.019083
+dcmp,power_mw,178.49
+dcmp,setup_slack_ns,-0.002431
 dcmp,synth_cells,16459
 dcmp,timed_endpoints,21140
-dcmp,wire_length_um,290757
+dcmp,wire_length_um,292536
 dcmp_compressor,bench_cycles_per_block,256
 dcmp_compressor,bench_lane_cycles_per_block,1024
 dcmp_compressor,cell_area_um2,3191.01
