@@ -39,7 +39,7 @@ Deliverables
 
 Each timing view is written in a session of its own with only its corner loaded, from the routed database with its parasitics, because a session with several corners writes the slow clock-to-output into the fast view as well. The views keep their clock tree path arcs. Every figure that passes through the SRAM is an estimate, because the kit gives ``fakeram_256x128`` a typical view only, so every view of the compressor and of the engine, at every corner, is an estimate on the paths through the compressors' SRAMs.
 
-The engine's views (``make views-dcmp``) are written from the functional constraints with the SDC's driving cell left out and the output loads cleared before the parasitics are read, since ``write_timing_model`` would count a driving cell into every arc, the clock's included, and the timer would keep the SDC's load in each output's arrival. Each input arc is therefore taken with an ideal transition at the pin, and each output arc is a table over the load. ``make check-engine-lib`` holds the engine's slow and fast views to flat timing of the routed engine, port by port, with an ideal input transition and the SDC's 10 fF output load: every input's setup and hold and every output's clock-to-output must agree within 10 ps, the hold uncertainty of the specification. An output arc follows its load only along the driver's table and misses the port wire's resistance times the load, so the view reads the outputs early by up to 8.2 ps at FF and 6.1 ps at SS (``m_axis_*``), 5.9 ps on ``s_axis_tready`` and 3.8 ps on the APB outputs, in both revisions; the inputs agree exactly (the hand-off runs at commit aee1556). Keep that margin on the outputs or time them flat. The same check compares each clock's clock tree path arcs with the least and the greatest latency of the clock at the registers in flat timing (see Clock insertion at the engine's pins below).
+The engine's views (``make views-dcmp``) are written from the functional constraints with the SDC's driving cell left out and the output loads cleared before the parasitics are read, since ``write_timing_model`` would count a driving cell into every arc, the clock's included, and the timer would keep the SDC's load in each output's arrival. Each input arc is therefore taken with an ideal transition at the pin, and each output arc is a table over the load. ``make check-engine-lib`` holds the engine's slow and fast views to flat timing of the routed engine, port by port, with an ideal input transition and the SDC's 10 fF output load: every input's setup and hold and every output's clock-to-output must agree within 10 ps, the hold uncertainty of the specification. An output arc follows its load only along the driver's table and misses the port wire's resistance times the load, so the view reads the outputs early by up to 8.2 ps at FF and 6.1 ps at SS (``m_axis_*``), 5.9 ps on ``s_axis_tready`` and 3.8 ps on the APB outputs, in both revisions; the inputs agree exactly (the hand-off runs at commit aee1556). From release 1.1 the top's ECO places a BUFx2 3 um inside the die in front of every functional output whose driver stands more than 60 um from its pin (141 ports, every AXI output but six that are already driven from beside their pins), so that the long wire lies inside the view's arcs. On revision A's top of the working build of commit 4de2bd4 the AXI outputs read within 0.8 ps of flat timing and the APB outputs within 3.6 ps (``runs/recovery-trials.rst``, Top ECO after the first clean build). Keep a few ps of margin on the outputs or time them flat. The same check compares each clock's clock tree path arcs with the least and the greatest latency of the clock at the registers in flat timing (see Clock insertion at the engine's pins below).
 
 A partition's hand-off views are written by the same script as the engine's (``flow/scripts/write_handoff_views.tcl``), from its own functional constraints without the driving cell and with the output loads cleared before its parasitics, into ``results/.../handoff/`` beside its final database. ``make check-partition-libs`` holds them to flat timing of the routed partition alone, port by port and on the clock tree path arcs, within the same 10 ps: on the signed-off partitions, revision A's compressor reads within 2.3 ps, the stream partition within 3.0 ps and revision B's compressor within 1.9 ps (``runs/engine-views.rst``, Partition hand-off views). ``make check-partition-libs-bad`` fails on a copy of the compressor's slow view whose ``deal_valid`` setup is raised by 20 ps.
 

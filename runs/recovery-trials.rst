@@ -309,3 +309,6 @@ Sign-off of the last row (``make signoff-dcmp SIGNOFF_RECORD=--record``, ``runs/
 Hold is +5.7 ps at FF and the engine draws 178.49 mW. In the first clean build the same path read +19.1 ps. Its four buffers (``place3970`` to ``place3972``, ``place2088``) are the base run's, and their wires, routed again in the ECO, came out 25.6 ps slower. The ECO's session does not see that, since it reads the wires before it routes them again. Flat timing, which times the compressor's own netlist, reads +7.7 ps of setup at worst. The late checks of revision A on this build, on sign-off's extraction, all passed: ``check-flat-timing`` (as above), ``check-engine-lib`` (within 3.6 ps, every AXI output within 0.8 ps), ``check-ir-split`` (2.664%) and ``check-recovery-goals`` (2,316 hold-fixing cells, 11.32 mW outside the partitions). The database checks passed too, but for ``check-utilization`` on the stream partition: ``check-clock-insertion`` (22.0 ps), ``check-scan-shift``, ``check-xprop``, ``check-outline``, ``check-slvt``, ``check-channels`` and ``check-mutant-proofs``.
 
 The working build's ECO ran three times on this commit. The make that built it wrote its stamp at 05:42. A make of the database checks that had started before the change, and so held the older script's hash, found the stamp stale and ran the ECO again with the file as it then stood (the new script), and a make of revision B then started a third run, which was stopped; the stamp was written again by hand with the new hash. Sign-off read the first run's database, and the late checks and revision B's top the second's (the engine's views were written while the second run ended, and ``check-engine-lib`` held them to flat timing of the second within 3.6 ps). Both give 2,316 hold-fixing cells and a netlist of the same size; they were not compared byte for byte. The tree stage ran with ``flow/dcmp/cts_post.tcl`` as committed but for the wording of one comment.
+
+Revision B's top stage ran on that top (``make FLOW_VARIANT=revb revb-dcmp``, commit 4de2bd4, 11 threads). Its boundary repair counted 1,252 registers that capture partition outputs, and its passes repaired 199 functional endpoints and 126 scan inputs (12 ps). It routed every signal net but the clock nets again (20,677 nets) in five iterations to 0 violations (26,396, 1,091, 699, 12, 0). Its final database holds 2,642 hold-fixing cells against the bound of 2,937 (3,330 in the first clean build, 5,874 in release 1.0), counted by name. On its own extraction ``make FLOW_VARIANT=revb check-flat-timing`` passed (setup +34.6 ps, hold +3.3 ps, compressor boundaries at least 18.8 ps), and ``check-clock-insertion`` (worst boundary skew 20.1 ps), ``check-engine-lib`` (within 3.7 ps), ``check-outline`` and ``check-pins`` (2,488 ports, none moved) passed. A first run of this stage was stopped by the kernel's out-of-memory killer while revision A's sign-off and two makes of its checks ran beside it.
+Its sign-off (``make signoff-dcmp_revb SIGNOFF_RECORD=--record``) had passed every check but ``drc``, which was still running, when the machine that held the working build stopped. It gave no verdict, and the working build was lost with that machine.

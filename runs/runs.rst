@@ -491,8 +491,18 @@ One row for each run that decided something. WNS and TNS are setup at SS after t
      - GDS, sign-off with --record: FAIL on one output budget
      - -2.4 (``scan_out[13]``, func SS)
      - -2.4
-     - see make-signoff
+     - +5.7
      - 0
      - 0 routing violations
      - 2,316 hold-fixing cells (2,930); boundary skew 22.0 ps
+     - recovery-trials
+   * - revision B's top stage on that top, commit 4de2bd4 (working build)
+     - dcmp_revb
+     - GDS; sign-off started with ``--record`` and stopped with the machine before ``drc`` ended, no verdict
+     - +34.6 (flat timing)
+     - 0
+     - +3.3 (flat timing)
+     - 0
+     - 0 routing violations
+     - 2,642 hold-fixing cells (3,330); boundary skew 20.1 ps
      - recovery-trials

@@ -8,47 +8,46 @@ Dumfries-CMP is a four-lane dictionary compression engine for the host write pat
 
 Release 1.0 is commit 3c203b4 (section Release 1.0 below): both revisions signed off at every level with `signoff run --release`, and every project check passing. That commit stays buildable from its own checkout.
 
-Release 1.1 (power and area recovery, every layout inside its die) is under way on main and is not signed off. Its changes are in: storage clock gating of the beat buffers and the header queue, hold repair margins per level and path class from measured differences, scan chains walked gate by gate and, at the top, taken again leaf by leaf after the tree, SRAM clocks that lead the registers, every level's north row removed and the supply grid cut back to the die, and the project checks `check-outline` and `check-recovery-goals`.
+Release 1.1 (power and area recovery, every layout inside its die) is under way on main and is not signed off. Its changes are in: storage clock gating of the beat buffers and the header queue, hold repair margins per level and path class from measured differences, scan chains walked gate by gate and, at the top, taken again leaf by leaf after the tree with each leaf latest clock first, SRAM clocks that lead the registers, every level's north row removed and the supply grid cut back to the die, the project checks `check-outline` and `check-recovery-goals`, and, from commit 4de2bd4, a top ECO that balances the partitions at both corners on kept clock wires, keeps the boundary hold margin off the scan links, counts the stream partition's outputs as boundary paths and buffers the engine's far outputs at their pins.
 
-The figures below come from the first clean `make signoff SIGNOFF_RECORD=--release` of release 1.1, on a fresh clone of commit f2c3b9f with an empty build folder (`runs/make-signoff.rst`, Release 1.1: first clean run). Revision B's top stage stopped in that run on a router fault, fixed in commit 0ab44ce; revision B's top figures come from the same clone and build moved to that commit, where only that stage ran again.
+The partitions' figures come from the first clean `make signoff SIGNOFF_RECORD=--release` of release 1.1, on a fresh clone of commit f2c3b9f with an empty build folder (`runs/make-signoff.rst`, Release 1.1: first clean run). No later commit changes a partition's inputs. The tops' figures come from a working build of commit 4de2bd4 in that clone, made stage by stage on those partitions: revision A's top from its tree stage on, then revision B's top stage (`runs/recovery-trials.rst`, Top ECO after the first clean build).
 
-| Level | Release 1.0 | Release 1.1, clean build of commit f2c3b9f |
+| Level | Release 1.0 | Release 1.1 |
 |---|---|---|
-| `dcmp_compressor` | SIGNOFF PASS, setup +15.0 ps, hold +6.7 ps, 39.91 mW, 3,178 hold-fixing cells | **SIGNOFF PASS**, 29 checks, setup +21.1 ps, hold +11.1 ps, 39.80 mW, 1,378 hold-fixing cells |
-| `dcmp_stream` | SIGNOFF PASS, +42.8 ps, +12.2 ps, 15.43 mW, 26,698 cells, 4,297 hold-fixing cells | **SIGNOFF PASS**, 28 checks, +31.8 ps, +2.0 ps, 7.96 mW, 18,779 cells, 1,555 hold-fixing cells |
-| `dcmp` | SIGNOFF PASS, +1.7 ps, +10.2 ps, 190.44 mW, own cells 15.38 mW, 21,464 cells, 5,641 hold-fixing cells | in the make's run, SIGNOFF FAIL on `clocks` (a stale pending row, removed in 0ab44ce) and `record` (the moved figures), 28 other checks passed with `drc`, `lvs` and `goals`; run again on the same database with `--record` from commit 0ab44ce: **SIGNOFF PASS**, 29 checks; setup +19.1 ps, hold +1.1 ps, engine 178.46 mW, own cells 11.29 mW, 16,459 cells, 2,930 hold-fixing cells |
-| `dcmp_compressor_revb` | SIGNOFF PASS, +10.8 ps, +7.1 ps, 39.97 mW, 3,030 hold-fixing cells | **SIGNOFF PASS**, 30 checks, +17.1 ps, +10.2 ps, 39.84 mW, 1,335 hold-fixing cells |
-| `dcmp_revb` | SIGNOFF PASS, +28.2 ps, +12.6 ps, 190.75 mW, 5,874 hold-fixing cells | **SIGNOFF PASS**, 30 checks (with `--record`, on the top from commit 0ab44ce), setup +43.8 ps, hold +5.6 ps, engine 178.71 mW, own cells 11.39 mW, 16,459 cells, 3,330 hold-fixing cells |
+| `dcmp_compressor` | SIGNOFF PASS, setup +15.0 ps, hold +6.7 ps, 39.91 mW, 3,178 hold-fixing cells | **SIGNOFF PASS** (clean build of f2c3b9f), 29 checks, setup +21.1 ps, hold +11.1 ps, 39.80 mW, 1,378 hold-fixing cells |
+| `dcmp_stream` | SIGNOFF PASS, +42.8 ps, +12.2 ps, 15.43 mW, 26,698 cells, 4,297 hold-fixing cells | **SIGNOFF PASS** (clean build of f2c3b9f), 28 checks, +31.8 ps, +2.0 ps, 7.96 mW, 18,779 cells, 1,555 hold-fixing cells |
+| `dcmp` | SIGNOFF PASS, +1.7 ps, +10.2 ps, 190.44 mW, own cells 15.38 mW, 21,464 cells, 5,641 hold-fixing cells | **SIGNOFF FAIL** (working build of 4de2bd4, `--record`), 28 checks passed, failed `slack`: setup -2.4 ps at SS on one output budget (`u_compressor_3/scan_out[1]` to `scan_out[13]`), hold +5.7 ps, engine 178.49 mW, own cells 11.32 mW, 16,459 cells, 2,316 hold-fixing cells; DRC, LVS and goals pass |
+| `dcmp_compressor_revb` | SIGNOFF PASS, +10.8 ps, +7.1 ps, 39.97 mW, 3,030 hold-fixing cells | **SIGNOFF PASS** (clean build of f2c3b9f), 30 checks, +17.1 ps, +10.2 ps, 39.84 mW, 1,335 hold-fixing cells |
+| `dcmp_revb` | SIGNOFF PASS, +28.2 ps, +12.6 ps, 190.75 mW, 5,874 hold-fixing cells | top stage of the working build of 4de2bd4 from revision A's top above: 0 routing violations, 2,642 hold-fixing cells, boundary skew 20.1 ps, flat timing setup +34.6 ps and hold +3.3 ps; its sign-off run (`--record`) had passed every check but `drc`, which was still running, when the machine stopped, so it has no verdict |
 
-Release 1.1 targets against that build (goals in `signoff/*.toml` and `checks/recovery_goals.toml`; release 1.0's figure in brackets):
+Release 1.1 targets (goals in `signoff/*.toml` and `checks/recovery_goals.toml`; release 1.0's figure in brackets):
 
-| Target | Goal | Release 1.1 clean build | Run |
+| Target | Goal | Release 1.1 | Run |
 |---|---|---|---|
-| Stream partition cells at synthesis | at most 23,500 | 18,779 (26,698) | sign-off `size` and `goals` |
-| Stream partition power, TT workload | at most 10.0 mW | 7.96 mW (15.43) | sign-off `power` and `goals` |
+| Stream partition cells at synthesis | at most 23,500 | 18,779 (26,698) | sign-off `size` and `goals`, clean build |
+| Stream partition power, TT workload | at most 10.0 mW | 7.96 mW (15.43) | sign-off `power` and `goals`, clean build |
 | Top's own cells at synthesis | at most 19,800 | 16,459 (21,464) | sign-off `size` and `goals` |
-| Engine power outside its partitions | at most 11.5 mW | 11.29 mW (15.38) | `make check-recovery-goals` |
-| Engine power, revisions A and B | at most 182 mW | 178.46 mW (190.44) and 178.71 mW (190.75); sign-off `goals` passed in both | sign-off `power` |
-| Hold-fixing cells: compressor A, stream, top A | at most 1,589, 2,148, 2,820 | 1,378, 1,555, **2,930 (miss)** | `make check-recovery-goals` |
-| Hold-fixing cells: compressor B, top B | at most 1,515, 2,937 | 1,335, **3,330 (miss)** | `make FLOW_VARIANT=revb check-recovery-goals` (own cells 11.40 mW, goal 11.5) |
-| No shape past a level's die | none | none at any level of either revision | `make check-outline` |
+| Engine power outside its partitions | at most 11.5 mW | 11.32 mW (15.38) | `make check-recovery-goals`, working build of 4de2bd4 |
+| Engine power, revisions A and B | at most 182 mW | 178.49 mW (190.44) in the working build of 4de2bd4; revision B not measured (its sign-off did not finish) | sign-off `power` and `goals` |
+| Hold-fixing cells: compressor A, stream, top A | at most 1,589, 2,148, 2,820 | 1,378, 1,555 (clean build), 2,316 (working build of 4de2bd4) | `make check-recovery-goals` |
+| Hold-fixing cells: compressor B, top B | at most 1,515, 2,937 | 1,335 (clean build), 2,642 (working build of 4de2bd4) | counted by name in the final database; `make FLOW_VARIANT=revb check-recovery-goals` reads revision B's top sign-off |
+| No shape past a level's die | none | none at any level of either revision (clean build) | `make check-outline` |
 
-Project checks of revision A on that build: `check-scan-shift` (38 chains), `check-xprop`, `check-outline`, `check-slvt`, `check-channels`, `check-ir-split` (worst total 2.664%), `check-partition-libs` (within 3.6 ps) and `check-mutant-proofs` pass; `check-utilization`, `check-clock-insertion`, `check-flat-timing`, `check-engine-lib` and `check-recovery-goals` fail (items below); `check-pins` failed while revision B's top was missing and passes on both revisions' final databases (2,488 ports, 7 comparisons). Revision B's checks on the same build with its top from commit 0ab44ce: `check-scan-shift`, `check-outline`, `check-pins`, `check-slvt`, `check-channels`, `check-xprop`, `check-clock-insertion` (worst boundary skew 19.9 ps) and `check-ir-split` (worst total 2.319%) pass; `check-utilization` fails on the stream partition as in revision A, `check-recovery-goals` on the top's hold-fixing cells, and `check-flat-timing` on one boundary path (hold out of `u_compressor_1` 14.66 ps at FF against the plan's 15 ps; setup +33.7 ps, hold +4.1 ps overall). `check-engine-lib` fails on revision B as on A (47 output arcs of `m_axis_tdata`, `m_axis_tkeep` and `s_axis_tready`, up to 13.8 ps, nearly all at FF); `check-partition-libs` passes (revision B's compressor within 2.2 ps, stream partition 3.6 ps).
+Project checks of revision A on the working build of 4de2bd4: `check-clock-insertion` (worst boundary skew 22.0 ps), `check-flat-timing` (setup +7.7 ps, hold +4.1 ps, compressor boundaries at least 23.5 ps), `check-engine-lib` (within 3.6 ps; outputs within 0.8 ps), `check-recovery-goals`, `check-ir-split` (worst total 2.664%), `check-scan-shift` (38 chains), `check-xprop`, `check-outline`, `check-slvt`, `check-channels` and `check-mutant-proofs` pass; `check-utilization` fails on the stream partition (43.3% against 54%, listed). `check-partition-libs` passed on the clean build (partitions unchanged). Revision B's top on the same build: `check-clock-insertion` (worst boundary skew 20.1 ps), `check-flat-timing` (setup +34.6 ps, hold +3.3 ps, compressor boundaries at least 18.8 ps, on the flow's extraction), `check-engine-lib` (within 3.7 ps), `check-outline` and `check-pins` (2,488 ports in 7 comparisons, none moved) pass. Its scan shift, four-state reset and IR split were not run again on this top.
 
-CI (`.ci/run`) was rehearsed on clean clones with an empty HOME at commits bd0c4a0 and c91b4f6: `ci: 5 passed, 0 failed` both times (53 and 63 minutes at the lowest priority beside the runs above); later commits change only records, the README and `signoff/pending`.
+CI (`.ci/run`) was rehearsed on a clean clone of commit 4de2bd4 with an empty HOME: `ci: 5 passed, 0 failed` in 64 minutes at the lowest priority beside the runs above. Later commits change only records, the README and `signoff/pending`.
 
 The hold-fixing counts of 1.0 are those of `make recovery-figures` on the clean rebuild of release 1.0, which also counts buffers named under a module (3,178 where a count of top-level names gives 2,907).
 
 Open items of release 1.1:
 
-- Release 1.1 is not signed off: each of the five configurations has given SIGNOFF PASS on the clean build (the tops on runs after the make's, above), but a clean `make signoff` with SIGNOFF PASS at all five, every project check passing and both hand-off folders has not run, nor `signoff run --release` on either top. `make handoff` has not run on release 1.1.
-- The top's boundary skew: `u_compressor_0`'s registers run +38.4 ps after the top's at FF (bound 30 ps, `make check-clock-insertion`), and flat timing reads 10.1 ps of hold into it at FF against the plan's 15 ps at a compressor boundary (`make check-flat-timing`; setup +28.0 ps, hold +1.1 ps overall). The ECO judges each partition's skew at the slow corner alone: its SLVT swaps brought `u_compressor_0` from +27.3 to +16.9 ps at SS and left +30.4 ps at FF in its own session, and routing every net again added about 10 ps. Revision B's top, with the same tree cells and only its wires routed again, brings that pin 25 ps earlier at both corners (boundary skew at most 19.9 ps), so the route of that clock net decides it. The ECO's balance must judge both corners, on the clock routes that it keeps.
-- `make FLOW_VARIANT=revb check-flat-timing`: hold out of `u_compressor_1` 14.66 ps at FF against the plan's 15 ps at a compressor boundary. Revision B's top stage repairs boundary hold to 15 ps in its own session, and the full reroute of every net moved it by 0.34 ps.
-- `make check-engine-lib`: 35 output arcs of the engine's views, `m_axis_tdata` and `s_axis_tready`, read 10.2 to 13.9 ps earlier than flat timing (bound 10 ps), nearly all at FF; the clock tree arcs are within 5.0 ps. Revision B: 47 arcs, up to 13.8 ps, `m_axis_tkeep` too. Not traced yet.
-- The top's hold-fixing cells: 2,930 against 2,820 (release 1.0: 5,641). Taking each chain leaf by leaf left no buffered scan link inside a leaf at the tree, but after routing 490 of the 4,203 links inside a leaf carry 972 buffers and 96 of the 521 links between leaves 162 (`runs/make-signoff.rst`). Ordering each leaf's registers by their clock arrival, latest first, is the next attempt; it has not been tried.
+- Release 1.1 is not signed off. No clean `make signoff` has run on commit 4de2bd4 or later, nor `signoff run --release` on either top, nor `make handoff`. The next step is that clean run on one commit.
+- Revision A's top fails sign-off's `slack` by 2.4 ps at SS on `scan_out[13]`, from `u_compressor_3`'s scan output through four buffers to the port (func mode, port budget). The ECO routes every signal net again, and that path's wires came out 25.6 ps slower than in the first clean build, where it read +19.1 ps. Flat timing of the same build reads +7.7 ps of setup at worst, since the compressor's flow view reads its scan output late. Listed in `signoff/pending`.
 - `make check-utilization`: the stream partition's placed utilization is 43.3% against the plan's 54%, since storage gating took 7,900 cells out of its locked outline. The target is kept and the miss is listed.
-- `doc/integration.rst`: the figures that follow the tops (the partitions' skew against the top's registers, the engine's insertion delay, power, abstracts) are still release 1.0's, and the stream partition's insertion figures are release 1.1's (238.9 and 139.1 ps, equal in the clean build). They are to be written again from the signed-off release 1.1 tops.
-- The release 1.0 open items below (Release 1.0 figures) stand, except that the top's M9 straps are cut back to the die from commit f7364b3 and the top's setup at `scan_out[12]` is now +19.1 ps.
+- `doc/integration.rst`: the figures that follow the tops (the partitions' skew against the top's registers, the engine's insertion delay, power, abstracts) are still release 1.0's, and the stream partition's insertion figures are release 1.1's (238.9 and 139.1 ps). They are to be written again from the signed-off release 1.1 tops.
+- The ECO's session reads a partition's clock pin 4 to 17 ps earlier against the top's registers than `check-clock-insertion` does on the routed result (`runs/recovery-trials.rst`). Not traced.
+- The working build's tree stage ran with `flow/dcmp/cts_post.tcl` as in commit 4de2bd4 but for the wording of one comment, and revision A's ECO ran three times in it, twice from a make that had read an older script: the last run and the one before it gave the same hold-fixing count and netlist size (`runs/recovery-trials.rst`).
+- The release 1.0 open items below (Release 1.0 figures) stand, except that the top's M9 straps are cut back to the die from commit f7364b3.
 
 ### Release 1.0 figures
 
