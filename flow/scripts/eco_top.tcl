@@ -447,14 +447,36 @@ global_route -end_incremental
 # The clock nets keep their wires unless an edit above touched them, since
 # the partitions were balanced on those wires. Routed again, they left
 # u_compressor_0 11 ps later at SS and 8 ps at FF than it was balanced.
+# Nets that no edit touched and that lie on a path with less than 40 ps of
+# setup slack keep their wires too. Routed again, the four nets from
+# u_compressor_3/scan_out[1] to scan_out[13] came out 25.6 ps slower than
+# the base run had routed them, and sign-off read that budget at -2.4 ps
+# (release 1.1's working build of the top). Changed nets have no wire at
+# this point, so every net with a wire that lies on such a path is kept.
+set keep_wires {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 1000000 \
+    -endpoint_path_count 1 -slack_max 40] {
+  foreach pin [[$path_end path] pins] {
+    set db_pin [sta::sta_to_db_pin $pin]
+    if { $db_pin != "NULL" && [$db_pin getNet] != "NULL" } {
+      dict set keep_wires [[$db_pin getNet] getName] 1
+    }
+  }
+}
 set destroyed 0
+set kept 0
 foreach net [$block getNets] {
   if { [$net getSigType] ni {POWER GROUND CLOCK} && [$net getWire] != "NULL" } {
+    if { [dict exists $keep_wires [$net getName]] } {
+      incr kept
+      continue
+    }
     odb::dbWire_destroy [$net getWire]
     incr destroyed
   }
 }
-utl::info FLW 989 "eco: $destroyed nets to route on their global routes"
+utl::info FLW 989 "eco: $destroyed nets to route on their global routes, $kept nets on paths\
+  under 40 ps of setup slack keep their wires"
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
   -droute_end_iter 64 -verbose 1
 filler_placement $::env(FILL_CELLS)
