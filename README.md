@@ -42,7 +42,7 @@ The hold-fixing counts of 1.0 are those of `make recovery-figures` on the clean 
 Open items of release 1.1:
 
 - Release 1.1 is not signed off. No clean `make signoff` has run on commit 4de2bd4 or later, nor `signoff run --release` on either top, nor `make handoff`. The next step is that clean run on one commit.
-- Revision A's top fails sign-off's `slack` by 2.4 ps at SS on `scan_out[13]`, from `u_compressor_3`'s scan output through four buffers to the port (func mode, port budget). The ECO routes every signal net again, and that path's wires came out 25.6 ps slower than in the first clean build, where it read +19.1 ps. Flat timing of the same build reads +7.7 ps of setup at worst, since the compressor's flow view reads its scan output late. Listed in `signoff/pending`.
+- Revision A's top fails sign-off's `slack` by 2.4 ps at SS on `scan_out[13]`, from `u_compressor_3`'s scan output through four buffers to the port (func mode, port budget). The ECO routes every signal net again, and that path's wires came out 25.6 ps slower than in the first clean build, where it read +19.1 ps. Flat timing of the same build reads +7.7 ps of setup at worst, since the compressor's flow view reads its scan output late. From commit fcd4b03 the ECO keeps the wires of every net that it did not touch and that lies on a path with less than 40 ps of setup slack, and that commit's pending list no longer carries the miss; a clean `make signoff` of that commit is the first build of it.
 - `make check-utilization`: the stream partition's placed utilization is 43.3% against the plan's 54%, since storage gating took 7,900 cells out of its locked outline. The target is kept and the miss is listed.
 - `doc/integration.rst`: the figures that follow the tops (the partitions' skew against the top's registers, the engine's insertion delay, power, abstracts) are still release 1.0's, and the stream partition's insertion figures are release 1.1's (238.9 and 139.1 ps). They are to be written again from the signed-off release 1.1 tops.
 - The ECO's session reads a partition's clock pin 4 to 17 ps earlier against the top's registers than `check-clock-insertion` does on the routed result (`runs/recovery-trials.rst`). Not traced.
