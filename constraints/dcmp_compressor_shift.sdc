@@ -18,6 +18,9 @@ set_timing_derate -late 1.05
 # The SRAM has a typical view only, so its delays take 10% each way to stand in for the slow and fast corners.
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
+# Its setup and hold times grow by 10%. OpenSTA takes a hold check's factor from -early, so both factors are 1.10.
+set_timing_derate -cell_check -early 1.10 [get_lib_cells */fakeram_256x128]
+set_timing_derate -cell_check -late 1.10 [get_lib_cells */fakeram_256x128]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
