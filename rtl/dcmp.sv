@@ -306,6 +306,7 @@ module dcmp (
   dcmp_counters u_counters (
     .clk               (clk),
     .reset             (top_reset),
+    .crossing_reset    (port_reset),
     .done_valid        (stream_done_valid),
     .done_bytes        (stream_done_bytes),
     .done_raw          (stream_done_raw),

@@ -48,6 +48,7 @@ module dcmp_apb_regs (
   } read_state_t;
 
   logic        reset;
+  logic        reset_held;
   logic        bank_clk;
   logic        clk_ready_sync;
   logic        ack_sync;
@@ -73,9 +74,16 @@ module dcmp_apb_regs (
   logic [31:0] register_data;
 
   // RESET AND SYNCHRONIZERS
+  // The registers take the synchronizer's output as well as its registered
+  // copy, so no event is acknowledged at an edge after presetn has fallen,
+  // while the release stays one cycle after the synchronizer's. The bus
+  // outputs follow the registered copy alone, to keep presetn's test mode
+  // bypass off the output ports.
   always_ff @(posedge pclk) begin
-    reset <= !preset_n_sync;
+    reset_held <= !preset_n_sync;
   end
+
+  assign reset = reset_held || !preset_n_sync;
 
   dcmp_sync #(
     .WIDTH (3)
@@ -207,7 +215,7 @@ module dcmp_apb_regs (
     apb_pready = 1'b0;
     apb_pslverr = 1'b0;
     apb_prdata = '0;
-    if (!reset) begin
+    if (!reset_held) begin
       case (read_state)
         READ_IDLE: begin
           apb_pready = !counter_read || !clk_ready_sync;

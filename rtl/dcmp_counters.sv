@@ -2,6 +2,7 @@
 module dcmp_counters (
   input  logic        clk,
   input  logic        reset,
+  input  logic        crossing_reset,    // synchronizer output, ahead of reset
 
   // Done reports at the spine stage
   input  logic [3:0]  done_valid,
@@ -100,7 +101,7 @@ module dcmp_counters (
     if (capture_pending) begin
       snapshot_value <= selected;
     end
-    if (reset) begin
+    if (reset || crossing_reset) begin
       capture_pending <= 1'b0;
       snapshot_ack <= 1'b0;
     end else if (capture_pending) begin
@@ -115,7 +116,9 @@ module dcmp_counters (
 
   // FRAMING EVENT
   // An event stays pending until a new handshake can start, so one that
-  // arrives while an earlier one is being handed over is not lost.
+  // arrives while an earlier one is being handed over is not lost. Both
+  // crossings stop at the first edge after rst_n falls, so no acknowledge
+  // is taken or given once the clk reset is asserted.
   logic event_pending;
 
   dcmp_sync u_event_ack_sync (
@@ -125,7 +128,7 @@ module dcmp_counters (
   );
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset || crossing_reset) begin
       event_pending <= 1'b0;
       event_request <= 1'b0;
     end else if (event_pending && !event_request && !event_ack_sync) begin
