@@ -7,8 +7,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # MODE
-# Shift mode holds scan enable high, so every scan flop takes SI and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
 # Test mode is held high through the whole scan test.
 set_case_analysis 1 [get_ports test_mode]
 
@@ -56,7 +54,7 @@ set_input_delay {*}$clk_outside -max $boundary_delay [get_ports rst_n]
 set_input_delay {*}$clk_outside -min 0 [get_ports rst_n]
 
 # SCAN
-set_input_delay {*}$clk_outside -max $boundary_delay [get_ports {scan_in[*]}]
-set_input_delay {*}$clk_outside -min 0 [get_ports {scan_in[*]}]
+set_input_delay {*}$clk_outside -max $boundary_delay [get_ports {scan_in[*] scan_en}]
+set_input_delay {*}$clk_outside -min 0 [get_ports {scan_in[*] scan_en}]
 set_output_delay {*}$clk_outside -max $boundary_delay [get_ports {scan_out[*]}]
 set_output_delay {*}$clk_outside -min 0 [get_ports {scan_out[*]}]

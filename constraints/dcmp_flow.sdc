@@ -53,11 +53,15 @@ for {set chain 0} {$chain < 27} {incr chain} {
 set_input_delay {*}$clk_outside -max 400 $clk_scan_in
 set_input_delay {*}$clk_outside -min 0 $clk_scan_in
 
-# Scan enable and test mode are static in functional mode and switch only at
-# the 10 ns shift clock, so the flow gives their trees the whole 1 ns period.
-# Sign-off times them in each mode with their port budgets.
+# Scan enable switches only at the 10 ns shift clock and test mode only
+# between tests, so the flow gives their clk trees the whole 1 ns period.
+# Scan enable also carries its shift budget on pclk, for chain 27 and the
+# register bank's clock gate. Sign-off times scan enable in shift mode on
+# both clocks and holds test mode by case analysis in both modes.
 set_input_delay {*}$clk_outside -max 0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$clk_outside -min 0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$pclk_outside -max 4000 -add_delay [get_ports scan_en]
+set_input_delay {*}$pclk_outside -min 0 -add_delay [get_ports scan_en]
 set_output_delay {*}$clk_outside -max 450 $clk_scan_out
 set_output_delay {*}$clk_outside -min 0 $clk_scan_out
 
@@ -83,7 +87,12 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # Hold is left to the synchronizers in this direction as well.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
-# Scan enable and test mode also reach the pclk flops, where the crossing
-# bound would count the clk tree latency that their input delay carries.
-# Both are static while pclk runs, so the flow leaves those paths untimed.
-set_false_path -from [get_ports {scan_en test_mode}] -to [get_clocks pclk]
+# Scan enable reaches the pclk registers by its pclk budget. Counted from
+# clk, it is bounded to the 10 ns shift period instead of the crossing bound,
+# which would count the clk tree latency that its clk input delay carries.
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
+# The same holds from pclk to the clk registers.
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
+# Test mode also reaches the pclk flops. It is static in every mode, so the
+# flow leaves those paths untimed.
+set_false_path -from [get_ports test_mode] -to [get_clocks pclk]

@@ -17,6 +17,18 @@ set_case_analysis 0 [get_ports test_mode]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
+# The SRAMs inside the compressors have a typical view only. Where flat timing
+# reads them, their delays and their setup and hold times take 10% toward the
+# worse side (a hold check takes its factor from -early). Sign-off reads the
+# compressors by their own views, which hold the SRAMs' derated arcs.
+set srams [get_lib_cells -quiet */fakeram_256x128]
+if {[llength $srams] > 0} {
+    set_timing_derate -cell_delay -early 0.90 $srams
+    set_timing_derate -cell_delay -late 1.10 $srams
+    set_timing_derate -cell_check -early 1.10 $srams
+    set_timing_derate -cell_check -late 1.10 $srams
+}
+
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]

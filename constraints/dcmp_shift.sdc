@@ -8,14 +8,24 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # MODE
-# Shift mode holds scan enable high, so every scan flop takes SI and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
 # Test mode is held high through the whole scan test, so the resets bypass their synchronizers.
 set_case_analysis 1 [get_ports test_mode]
 
 # VARIATION
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
+
+# The SRAMs inside the compressors have a typical view only. Where flat timing
+# reads them, their delays and their setup and hold times take 10% toward the
+# worse side (a hold check takes its factor from -early). Sign-off reads the
+# compressors by their own views, which hold the SRAMs' derated arcs.
+set srams [get_lib_cells -quiet */fakeram_256x128]
+if {[llength $srams] > 0} {
+    set_timing_derate -cell_delay -early 0.90 $srams
+    set_timing_derate -cell_delay -late 1.10 $srams
+    set_timing_derate -cell_check -early 1.10 $srams
+    set_timing_derate -cell_check -late 1.10 $srams
+}
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
@@ -67,6 +77,13 @@ set_input_delay {*}$pclk_outside -min 0 [get_ports {scan_in[27]}]
 set_output_delay {*}$pclk_outside -max 4000 [get_ports {scan_out[27]}]
 set_output_delay {*}$pclk_outside -min 0 [get_ports {scan_out[27]}]
 
+# Scan enable reaches the scan flops and clock gates of both clocks, so it
+# carries its budget on each.
+set_input_delay {*}$clk_outside -max 4000 [get_ports scan_en]
+set_input_delay {*}$clk_outside -min 0 [get_ports scan_en]
+set_input_delay {*}$pclk_outside -max 4000 -add_delay [get_ports scan_en]
+set_input_delay {*}$pclk_outside -min 0 -add_delay [get_ports scan_en]
+
 # RESETS
 # Both resets are asynchronous at the pins and only the synchronizers (or their test bypass) see them. A bound of 1,000 ps, the functional clk period, replaces the recovery check.
 set_max_delay -ignore_clock_latency 1000 -from [get_ports {rst_n presetn}]
@@ -78,6 +95,13 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk] -to [get_clocks pclk]
 # The same bound holds from pclk to clk.
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks pclk] -to [get_clocks clk]
+# Scan enable is timed against each clock at that clock's own registers by
+# its budget on that clock. Counted from the other clock, it is bounded to the
+# 10 ns shift period instead of the crossing bound, which its 4.0 ns budget
+# alone would exceed.
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
+# The same holds from pclk to the clk registers.
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
 # Hold between asynchronous clocks has no meaning and is left to the synchronizers.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # Hold is left to the synchronizers in this direction as well.

@@ -125,6 +125,11 @@ name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 4.0]
 
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
 # Shift mode keeps the functional budgets on the other ports.
 [[timing.port]]
 name = "*"
