@@ -192,7 +192,7 @@ Framing is by ``s_axis_tlast`` alone.
 
 In both cases the block's header has the framing error flag set, the ``FRAME_ERRORS`` counter counts one, and ``IRQ_STATUS.FRAME_ERROR`` is set. The next packet starts a new block, so one bad packet damages only its own block. After a reset of ``clk``, the next accepted beat starts a new block.
 
-``s_axis_tready`` is low while the ``clk`` domain is in reset, and while ``CTRL.ENABLE`` is 0 once the input buffer has filled. The dealer reads ``CTRL.ENABLE`` only at a block boundary, so a block in progress is always completed.
+Blocks are dealt to lanes 0, 1, 2 and 3 in turn, starting with lane 0 after a reset of ``clk`` and running on across changes of ``CTRL.ENABLE``. ``s_axis_tready`` is low while the ``clk`` domain is in reset, and while ``CTRL.ENABLE`` is 0 once 16 beats of the next block wait in the input buffers. The dealer reads ``CTRL.ENABLE`` only at a block boundary, so a block in progress, the dropped tail of a long packet included, is always completed.
 
 Output stream
 -------------
@@ -313,7 +313,7 @@ A block whose payload would exceed 4,032 bytes (32,256 bits) leaves raw: its hea
 Registers
 ---------
 
-The registers are 32 bits wide and are reached over APB3 on ``pclk``. Addresses are byte addresses. An access to an address not in the table completes with ``apb_pslverr`` high, reads 0 and writes nothing. A write to a read-only register is ignored without an error.
+The registers are 32 bits wide and are reached over APB3 on ``pclk``. Addresses are byte addresses. Every access other than a counter read completes without wait states. An access to an address not in the table completes with ``apb_pslverr`` high, reads 0 and writes nothing. A write to a read-only register is ignored without an error.
 
 .. list-table::
    :header-rows: 1
@@ -381,19 +381,21 @@ Counters
 
 The counters live in the ``clk`` domain, count from 0 after a reset of ``clk`` and wrap at their width. A lane's counters move when the lane reports a block done (payload length and raw flag). ``FRAME_ERRORS`` moves once for each padded or truncated packet.
 
-A read of a counter (every counter register except ``LANE_BYTES_HI``) takes a snapshot across the crossing. The APB access is held with ``apb_pready`` low while the ``pclk`` side requests the counter, the ``clk`` side copies it into a snapshot register and acknowledges, and the ``pclk`` side takes the value. Such a read completes within 12 ``pclk`` cycles when ``clk`` runs. A read of ``LANE_BYTES_LO[i]`` copies all 64 bits, and the high word is held for later reads of ``LANE_BYTES_HI`` of any lane. The value returned is the counter as it stood in the ``clk`` cycle in which the snapshot was taken; an increment in that same cycle is not included.
+A read of a counter (every counter register except ``LANE_BYTES_HI``) takes a snapshot across the crossing. The APB access is held with ``apb_pready`` low while the ``pclk`` side requests the counter, the ``clk`` side copies it into a snapshot register and acknowledges, and the ``pclk`` side takes the value. Such a read completes within 12 ``pclk`` cycles of the start of its setup phase when ``clk`` runs. A read of ``LANE_BYTES_LO[i]`` copies all 64 bits, and the high word is held for later reads of ``LANE_BYTES_HI`` of any lane. The value returned is the counter as it stood in the ``clk`` cycle in which the snapshot was taken; an increment in that same cycle is not included.
 
-A counter read completes with ``apb_pslverr`` high and ``apb_prdata`` 0 if the ``clk`` domain is in reset, or enters reset, at any time before the value is taken. The snapshot register has no reset and is loaded only on a new request, so a reset of ``clk`` cannot change a value that the ``pclk`` side is taking.
+A counter read completes with ``apb_pslverr`` high and ``apb_prdata`` 0 if the ``clk`` domain is in reset when it starts. A reset of ``clk`` during the read ends it with that error, or with a value that the counter held before the reset. The snapshot register has no reset and is loaded only on a new request, so a reset of ``clk`` cannot change a value that the ``pclk`` side is taking.
 
 Interrupt status
 ~~~~~~~~~~~~~~~~
 
-A framing error in the ``clk`` domain is held there as a pending event until the ``pclk`` side acknowledges it through a four-phase handshake. ``IRQ_STATUS.FRAME_ERROR`` is set within 4 ``pclk`` cycles plus 4 ``clk`` cycles of the event. A write of 1 in the same cycle as a new event leaves the bit set. Events that arrive while one is pending are merged into it. An event that arrives while an earlier one is being handed over starts a new handshake once that one has ended, so ``IRQ_STATUS.FRAME_ERROR`` is set again even if software cleared it in between.
+A framing error in the ``clk`` domain is held there as a pending event until the ``pclk`` side acknowledges it through a four-phase handshake. The ``pclk`` side acknowledges an event at the ``pclk`` edge at which it sets ``IRQ_STATUS.FRAME_ERROR`` for it. ``IRQ_STATUS.FRAME_ERROR`` is set within 4 ``pclk`` cycles plus 4 ``clk`` cycles of the event. The event is the dealer's taking of the beat that decides it (the TLAST beat of a short packet, beat 256 of a long one), 5 ``clk`` cycles after the input takes that beat when no earlier beat is waiting. A write of 1 in the same cycle as a new event leaves the bit set. Events that arrive while a handshake is in progress are merged into one new handshake, which starts once that one has ended, so ``IRQ_STATUS.FRAME_ERROR`` is set again even if software cleared it in between.
 
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a two-flop synchronizer of its own clock. Below the synchronizer every register uses a synchronous reset.
+Each reset is asserted asynchronously and released through a two-flop synchronizer of its own clock. Below the synchronizer every register uses a synchronous reset. A port may still complete one transfer at the first rising edge of its clock after its reset falls (an input beat taken then is dropped), and ``irq`` is low from the second rising edge of ``pclk`` after ``presetn`` falls.
+
+At power-up both resets are asserted with both clocks running. Until ``rst_n`` has acted, ``STATUS.CLK_RESET`` and ``IRQ_STATUS`` may show the ``clk`` domain's power-up state.
 
 .. list-table::
    :header-rows: 1
@@ -408,13 +410,15 @@ Each reset is asserted asynchronously and released through a two-flop synchroniz
      - 4 ``pclk`` cycles and 4 ``clk`` cycles
      - returns every APB register to its reset value and clears ``irq``. The ``clk`` side follows the new ``CTRL`` value through its synchronizer. A framing event that the ``clk`` side raised and the ``pclk`` side had not yet acknowledged is delivered after the reset
 
-``STATUS.CLK_RESET`` reads 1 from at most 3 ``pclk`` cycles after ``rst_n`` falls until at most 3 ``pclk`` cycles after the ``clk`` reset pipeline has finished. ``apb_pready`` is low while the ``pclk`` domain is in reset, so an access whose setup phase is the first ``pclk`` cycle after ``presetn`` rises is held with exactly 2 wait states and then completes normally. The minimum length of ``rst_n`` covers the reset pipeline, the spine stages and the ``pclk`` side's capture of a snapshot that was acknowledged just before the reset.
+The ``pclk`` side sees a reset of ``clk`` only while ``clk`` runs. With ``clk`` stopped, ``STATUS.CLK_RESET`` keeps its value, and a counter read waits until ``clk`` runs and ends with an error if ``rst_n`` fell meanwhile. ``STATUS.CLK_RESET`` reads 1 from at most 3 ``pclk`` cycles after ``rst_n`` falls until at most 3 ``pclk`` cycles after the ``clk`` reset pipeline has finished. ``apb_pready`` is low at the first three rising edges of ``pclk`` after ``presetn`` rises, so an access whose setup phase is the ``pclk`` cycle in which ``presetn`` rises is held with exactly 2 wait states and then completes normally. The minimum length of ``rst_n`` covers the reset pipeline, the spine stages and the ``pclk`` side's capture of a snapshot that was acknowledged just before the reset.
 
 Either reset can be applied alone at any point, during a crossing handshake too. A handshake that a reset cuts is restarted or ended as follows:
 
-* A counter read completes with an error, or with the value of a snapshot that was taken before the reset.
+* A counter read ends as given in Counters.
 * A framing event that the ``clk`` side holds pending is kept through a reset of ``pclk`` and delivered after it. A reset of ``clk`` clears the event with the rest of the ``clk`` domain, so an event that the ``pclk`` side has not yet taken may be lost. It is never delivered twice, and ``IRQ_STATUS`` bits already set are kept.
 * ``CTRL`` is passed again by its synchronizer.
+
+``pclk`` may stop between APB accesses. Framing events are then delivered once it runs again.
 
 Partition interfaces
 --------------------
@@ -486,11 +490,11 @@ Compressor ports
 
 Every output is driven by a flop and every input feeds a flop, with at most a buffer between.
 
-A lane owns two block buffers and two output queues and uses each pair in strict alternation, starting with buffer 0 and queue 0 after reset. The dealer holds two credits for each lane after reset. Each block arrives as exactly 256 beats, with ``deal_last`` on the last, possibly with gaps between beats. ``deal_credit`` pulses once for each freed block buffer, in allocation order.
+A lane owns two block buffers and two output queues and uses each pair in strict alternation, starting with buffer 0 and queue 0 after reset. The dealer holds two credits for each lane after reset, and a deal beat may arrive in the first cycle in which ``rst_n`` is high. Each block arrives as exactly 256 beats, with ``deal_last`` on the last, possibly with gaps between beats. ``deal_credit`` pulses once for each freed block buffer, in allocation order.
 
 ``done_valid`` pulses once for each block, in the order of arrival at the lane, after the block's last tuple has been searched and its last code word written. ``done_bytes`` and ``done_raw`` are read only with ``done_valid`` and have no defined value otherwise. A lane holds at most two finished blocks that have not been read out.
 
-The collector reads a finished block as ``ceil(done_bytes / 16)`` payload words (256 for a raw block), one ``collect_credit`` pulse a word. For a credit high at the compressor's port in cycle n, ``collect_valid`` is high with the word in cycle n + 5, whether the word comes from an output queue or from a block buffer. The lane tells blocks apart by count: the credits that follow the last word of a block belong to the next finished block. A compressed block's block buffer is freed when the block is reported done, and its output queue when its last word is read. A raw block's output queue is freed when it is reported done, and its block buffer when its last word is read. Words past ``done_bytes`` in the last word of a compressed block are 0. The collector sends credits only for blocks that have been reported done.
+The collector reads a finished block as ``ceil(done_bytes / 16)`` payload words (256 for a raw block), one ``collect_credit`` pulse a word. For a credit high at the compressor's port in cycle n, ``collect_valid`` is high with the word in cycle n + 5, whether the word comes from an output queue or from a block buffer. The lane tells blocks apart by count: the credits that follow the last word of a block belong to the next finished block. A compressed block's block buffer is freed when the block is reported done, and its output queue when its last word is read. A raw block's output queue is freed when it is reported done, and its block buffer when its last word is read. Words past ``done_bytes`` in the last word of a compressed block are 0. The collector sends credits only for blocks that have been reported done, and a credit may follow ``done_valid`` in the next cycle.
 
 Each macro has one owner at a time, so no macro is read and written in one cycle:
 
