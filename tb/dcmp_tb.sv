@@ -1454,6 +1454,51 @@ module dcmp_tb;
     wait (source_accepted > count_before);
   endtask
 
+  // The beat is queued 1 ns after a pclk edge, so that with clk and pclk at 10:1 it is taken at the same
+  // phase every time, and taken is in ps from that edge. A short packet is padded one beat a cycle and the
+  // next packet's event waits for that padding, so launches are kept two blocks' time apart.
+  longint event_cycle;
+
+  task automatic launch_event(input logic [127:0] data, output realtime launch, output int taken);
+    int count_before;
+    while (cycle - event_cycle < 2 * BLOCK_BEATS) @(posedge clk);
+    @(posedge pclk);
+    launch = $realtime;
+    #(1.0);
+    count_before = source_accepted;
+    source_queue.push_back({1'b1, data});
+    wait (source_accepted > count_before);
+    event_cycle = cycle;
+    taken = $rtoi(($realtime - launch) * 1000.0 + 0.5);
+  endtask
+
+  // Run without a reset. set_edge counts pclk edges from the launch to the one that sets IRQ_STATUS,
+  // which is irq's rising edge less irq's lag behind a clearing write.
+  task automatic event_reference(input logic [127:0] data, output int set_edge, output int taken);
+    realtime launch;
+    realtime cleared;
+    int rise_edge;
+    if (irq !== 1'b0) fail("irq high before a reference event");
+    launch_event(data, launch, taken);
+    rise_edge = 0;
+    while (irq !== 1'b1) begin
+      @(negedge pclk);
+      rise_edge = $rtoi(($realtime - launch) / PCLK_PERIOD);
+      if (rise_edge > 40) fail("framing event never reached irq");
+    end
+    read_expect(ADDR_IRQ_STATUS, 32'h1);
+    write_ok(ADDR_IRQ_STATUS, 32'h1);
+    cleared = apb_done_time;
+    @(negedge pclk);
+    while (irq !== 1'b0) begin
+      @(negedge pclk);
+      if ($realtime - cleared > 5.0 * PCLK_PERIOD) fail("irq did not follow the clearing of IRQ_STATUS");
+    end
+    set_edge = rise_edge - $rtoi(($realtime - cleared) / PCLK_PERIOD);
+    wait_pclk(20);
+    read_expect(ADDR_IRQ_STATUS, 32'h0);
+  endtask
+
   task automatic test_sweep_event();
     logic [31:0] status;
     bit error;
@@ -1462,8 +1507,15 @@ module dcmp_tb;
     longint latency_min;
     longint latency_max;
     int step;
-    int set_count;
-    int clear_count;
+    int set_edge;
+    int edge_seen;
+    int taken;
+    int taken_seen;
+    int falls_before;
+    int falls_after;
+    realtime launch;
+    real fall_offset;
+    string summary;
 
     if (!$value$plusargs("step=%d", step)) step = 1;
 
@@ -1525,32 +1577,51 @@ module dcmp_tb;
       read_expect(ADDR_IRQ_STATUS, 32'h0);
     end
 
-    // presetn after the event's beat
-    set_count = 0;
-    clear_count = 0;
-    for (int offset = 0; offset <= latency_max + 100; offset += step) begin
-      write_ok(ADDR_IRQ_ENABLE, 32'h1);
-      push_event(128'(offset + 2));
-      wait_clk(offset);
-      #(0.3 * clk_period);
+    // presetn swept over the pclk edge that sets IRQ_STATUS
+    // Each fall is 0.5 ns off a whole ns from that edge, so it never meets a clk or pclk edge.
+    write_ok(ADDR_IRQ_ENABLE, 32'h1);
+    event_reference(128'h3000, set_edge, taken);
+    $display("sweep_event: beat taken %0d ps after the launching pclk edge, IRQ_STATUS set at pclk edge %0d", taken, set_edge);
+    if (set_edge * PCLK_PERIOD - 20.5 <= taken / 1000.0) fail("IRQ_STATUS set too soon after the beat for the presetn sweep");
+    falls_before = 0;
+    falls_after = 0;
+    summary = "";
+    for (int offset = -21; offset <= 20; offset += step) begin
+      event_reference(128'(offset + 3100), edge_seen, taken_seen);
+      if (edge_seen != set_edge || taken_seen != taken)
+        fail($sformatf("reference run moved: beat taken after %0d ps, IRQ_STATUS set at pclk edge %0d (offset %0d)", taken_seen, edge_seen, offset));
+      launch_event(128'(offset + 3200), launch, taken_seen);
+      if (taken_seen != taken) fail($sformatf("beat taken %0d ps after the launching pclk edge, not %0d", taken_seen, taken));
+      fall_offset = real'(offset) + 0.5;
+      #(launch + set_edge * PCLK_PERIOD + fall_offset - $realtime);
       presetn = 1'b0;
       #(PRESET_LOW);
       presetn = 1'b1;
+
+      // delivered if presetn fell before the edge
       wait_pclk(20);
+      if (irq !== 1'b0) fail("irq high after presetn");
       apb_read(ADDR_IRQ_STATUS, status, error);
       if (status > 32'h1 || error) fail("IRQ_STATUS read after presetn");
-      // The bit is set at most 4 pclk and 4 clk cycles after the event, and irq follows a cycle later.
-      if (offset < latency_max - 56 && status != 32'h1) fail($sformatf("framing event raised before presetn not delivered (offset %0d)", offset));
-      if (offset > latency_max + 60 && status != 32'h0) fail($sformatf("acknowledged framing event delivered again after presetn (offset %0d)", offset));
-      if (status == 32'h1) set_count++;
-      else clear_count++;
+      if (fall_offset < 0.0 && status != 32'h1)
+        fail($sformatf("framing event lost to presetn %0.1f ns before the pclk edge that sets IRQ_STATUS", -fall_offset));
+      write_ok(ADDR_IRQ_ENABLE, 32'h1);
+      if (status == 32'h1) wait_irq(1'b1, 3);
       write_ok(ADDR_IRQ_STATUS, 32'h1);
-      wait_pclk(30);
-      read_expect(ADDR_IRQ_STATUS, 32'h0);
-      wait_clk(200);
-    end
-    $display("sweep_event: presetn sweep left the bit set %0d times and clear %0d times", set_count, clear_count);
+      wait_irq(1'b0, 4);
 
+      // never set again once cleared
+      repeat (30) begin
+        @(negedge pclk);
+        if (irq !== 1'b0) fail($sformatf("framing event delivered again after presetn %0.1f ns from the edge", fall_offset));
+      end
+      read_expect(ADDR_IRQ_STATUS, 32'h0);
+      if (fall_offset < 0.0) falls_before++;
+      else falls_after++;
+      summary = {summary, $sformatf(" %0.1f:%0d", fall_offset, status)};
+    end
+    $display("sweep_event: presetn fell %0d times before the edge and %0d times after it", falls_before, falls_after);
+    $display("sweep_event: ns from that edge to presetn falling, and FRAME_ERROR after the reset:%s", summary);
 
     wait_idle(30000);
     check_quiet();
@@ -1631,6 +1702,7 @@ module dcmp_tb;
     background_busy = 1'b0;
     apb_done_edge = 0;
     apb_done_time = 0.0;
+    event_cycle = 0;
     for (int lane = 0; lane < 4; lane++) begin
       lane_start[lane] = 0;
       lane_started[lane] = 1'b0;
