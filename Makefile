@@ -483,13 +483,22 @@ handoff: $(addprefix handoff-,$(LEVELS))
 # A partition's abstract is the one the top was built with, and its Liberty
 # views are the hand-off views above.
 handoff_libs = $(if $(filter dcmp,$(1)),$(top_results),$(call handoff_views_dir,$(1)))
+
+# The constraints of each mode are handed off as plain SDC, written from a
+# session that reads the level's final database with sign-off's extraction
+# at SS and FF and the mode's SDC with the tree built (write_handoff_sdc.tcl),
+# so that every port budget names the register clock pin that it counts
+# from, as sign-off timed it, and no helper script or Tcl global is needed.
+handoff_sdc_run = $(call orfs,$(1),$(DONT_USE)) $(if $(filter dcmp,$(1)),FLOW_VARIANT=$(top_variant)) run \
+  RUN_SCRIPT=$(CURDIR)/flow/scripts/write_handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_sdc_$(2) CORNERS="slow fast" \
+  DCMP_HANDOFF_SPEF_DIR=$(3) DCMP_HANDOFF_SDC=$(DCMP_SDC_DIR)/$(1)_$(2).sdc \
+  DCMP_HANDOFF_SDC_OUT=$(HANDOFF_OUT)/$(1)/$(1)_$(2).sdc
 $(addprefix handoff-,$(PARTITIONS)): handoff-%: final-% views-% handoff-views-%
 handoff-dcmp: views-dcmp
 $(addprefix handoff-,$(LEVELS)): handoff-%:
 	rm -rf $(HANDOFF_OUT)/$* && mkdir -p $(HANDOFF_OUT)/$*
 	cd $(call final_results,$*) && cp 6_final.gds 6_final.v 6_final.spef scan_chains.txt $*.lef $(HANDOFF_OUT)/$*/
 	cd $(call handoff_libs,$*) && cp $*_slow.lib $*_fast.lib $*_typical.lib $(HANDOFF_OUT)/$*/
-	cp $(DCMP_SDC_DIR)/$*_func.sdc $(DCMP_SDC_DIR)/$*_shift.sdc $(HANDOFF_OUT)/$*/
 	awk '/^chain / { bad = bad || (name != "" && count != size) || NF != 6 || $$3 !~ /^scan_in/ || $$4 !~ /^scan_out/; \
 	    name = $$2; size = $$6; count = 0; next } \
 	  /^  / { count++ } END { exit (bad || name == "" || count != size) }' $(HANDOFF_OUT)/$*/scan_chains.txt || \
@@ -502,4 +511,5 @@ $(addprefix handoff-,$(LEVELS)): handoff-%:
 	fi; \
 	spefs=$$(ls $$signoff/parasitics/*.spef 2>/dev/null); \
 	if [ -z "$$spefs" ]; then echo "handoff-$*: no extraction in $$signoff/parasitics"; exit 1; fi; \
-	for spef in $$spefs; do cp $$spef $(HANDOFF_OUT)/$*/$*_$$(basename $$spef) || exit 1; done
+	for spef in $$spefs; do cp $$spef $(HANDOFF_OUT)/$*/$*_$$(basename $$spef) || exit 1; done; \
+	$(call handoff_sdc_run,$*,func,$$signoff/parasitics) && $(call handoff_sdc_run,$*,shift,$$signoff/parasitics)

@@ -25,7 +25,7 @@ Deliverables
      - parasitics extracted by the flow
      - all
    * - ``<level>_func.sdc``, ``<level>_shift.sdc``
-     - sign-off constraints of the functional and scan shift modes
+     - sign-off constraints of the functional and scan shift modes as plain SDC (below)
      - all
    * - ``scan_chains.txt``
      - scan chain list: each chain's scan input, scan output, length, and its flops in order from ``scan_in`` to ``scan_out``
@@ -36,6 +36,8 @@ Deliverables
    * - ``<level>_slow.lib``, ``<level>_typical.lib``, ``<level>_fast.lib``
      - timing views at SS, TT and FF, one corner a session, from the functional constraints without a driving cell (``make views-dcmp`` for the engine, ``make handoff-views-<partition>`` for a partition)
      - all
+
+The constraints are the project's SDC of each mode as sign-off read it, written back by ``write_sdc`` from a session that holds the level's final database, sign-off's SS and FF parasitics and the propagated clocks (``flow/scripts/write_handoff_sdc.tcl``). The source files take each port budget from the registers' mean clock arrival through a helper of the sign-off tool. In the written files each budget names the register clock pin nearest that mean at both corners with ``-reference_pin``, so any SDC reader applies it without the helper. The pin is chosen at both corners at once, where sign-off chooses one in each corner's session: on the compressor, read back in an SS session, the written file's port paths came within 0.4 ps of the source file's. They assume propagated clocks, which they set, and the netlist of the same hand-off, since the reference pins are leaf pins of it. Times are in ps and capacitances in fF, the units of the kit's Liberty. The written reasons of the exceptions stay in the source files under ``constraints/``.
 
 Each timing view is written in a session of its own with only its corner loaded, from the routed database with its parasitics, because a session with several corners writes the slow clock-to-output into the fast view as well. The views keep their clock tree path arcs. Every figure that passes through the SRAM is an estimate, because the kit gives ``fakeram_256x128`` a typical view only, so every view of the compressor and of the engine, at every corner, is an estimate on the paths through the compressors' SRAMs.
 

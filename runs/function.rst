@@ -37,6 +37,21 @@ Bench misses found and fixed
 * A framing event that arrived while the previous one was being acknowledged was dropped by the ``clk`` side. The counters now hold such an event pending until a new handshake can start.
 * The bench expected an event raised before a reset of ``clk`` to survive it. The interface specification (Resets) now states that a reset of ``clk`` clears an event that the ``pclk`` side has not yet taken, with the rest of the ``clk`` domain, and the bench checks that rule.
 
+A framing event lost through ``presetn``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The presetn sweep of ``+test=sweep_event`` accepted either outcome at every offset: it required delivery only for offsets below the measured latency less 56 cycles, which no offset met, and no second delivery only past the whole handshake. On the RTL of commit 998dd34 the event was lost when ``presetn`` fell in the ``pclk`` cycle before the edge that sets ``IRQ_STATUS``. The register bank's reset was a flop behind the synchronizer, so at that edge the bank still set ``IRQ_STATUS`` and acknowledged the event, the ``clk`` side retired it, and the next edge cleared ``IRQ_STATUS`` under reset.
+
+The sweep now finds that edge (S) in a reference run with the beat launched at a fixed phase against ``pclk``, and makes ``presetn`` fall at its minimum length 0.5 ns off every whole ns from S - 20.5 ns to S + 20.5 ns. Every fall before S must leave ``IRQ_STATUS`` set after the reset, with ``irq`` high once ``IRQ_ENABLE`` is written again, and after the clearing write no fall may set it again. The reference run is repeated before every fall, and the test fails if S or the beat's phase moves. Bench runs of ``+test=sweep_event`` (Verilator 5.046 with sign-off's flags, RTL only)::
+
+    commit 998dd34:  ERROR at 53259.370 ns, clk cycle 53259: framing event lost to presetn 9.5 ns before the pclk edge that sets IRQ_STATUS
+    commit 34af3eb:  sweep_event: presetn fell 21 times before the edge and 21 times after it
+                     BENCH PASS
+
+With the failing check turned into a message, the old RTL lost the event for each of the 10 falls from 9.5 to 0.5 ns before S and delivered it for the 11 earlier ones. The mended RTL sets ``IRQ_STATUS`` for every fall before S and leaves it clear for every fall after S. The pclk registers now take the synchronizer's output as well as its registered copy, so none of them acts at an edge after ``presetn`` has fallen, and the ``clk`` side's crossing flops take ``rst_n``'s synchronizer output in the same way. The release is unchanged, since the registered copy still holds the reset for one more edge.
+
+The rst_n sweep of the same test starts its "must be delivered" window at the measured beat-to-irq latency, not at S, and its beat phase is not fixed, so a fall of ``rst_n`` in the about 10 ``clk`` cycles between S and ``irq`` rising accepts either outcome, although the interface specification (Resets) keeps ``IRQ_STATUS`` bits already set. That window is listed, not closed.
+
 Mutant survivors
 ----------------
 
