@@ -39,7 +39,8 @@ LAYOUT_SPEF_dcmp ?= $(LAYOUT_RESULTS_dcmp)/6_final.spef
 
 check-layout: check-utilization check-slvt check-channels check-clock-insertion check-ir-split check-pins
 
-PROJECT_CHECKS += check-utilization check-slvt check-channels check-clock-insertion check-ir-split check-pins
+PROJECT_CHECKS += check-utilization check-slvt check-channels check-clock-insertion check-ir-split check-pins \
+  check-scan-en-bounds
 
 # UTILIZATION
 UTILIZATION_TARGET_dcmp_compressor ?= $(if $(filter base,$(LAYOUT_COMPRESSOR_VARIANT)),50.0,56.0)
@@ -118,6 +119,19 @@ check-clock-insertion:
 	  > $(layout_clock_out)/judge.log 2>&1; \
 	  $(call layout_verdict,$@)
 
+# SCAN ENABLE BOUNDS
+# The shift SDC bounds scan_en counted from the other clock to the 10 ns
+# shift period. This check shows at SS on the final top that each of those
+# two exceptions sets the required time of real paths.
+BOUNDS_SDC ?= constraints/dcmp_shift.sdc
+
+check-scan-en-bounds:
+	@mkdir -p $(LAYOUT_OUT)/$@ && rm -f $(LAYOUT_OUT)/$@/report.txt
+	@CHECK_REPORT=$(LAYOUT_OUT)/$@/report.txt BOUNDS_DB=$(LAYOUT_FINAL_dcmp) BOUNDS_SPEF=$(LAYOUT_SPEF_dcmp) \
+	  BOUNDS_SDC=$(BOUNDS_SDC) BOUNDS_LIBS="$(INSERTION_LIBS_slow) $(INSERTION_VIEWS_slow)" \
+	  $(layout_openroad) checks/scan_en_bounds.tcl > $(LAYOUT_OUT)/$@/openroad.log 2>&1; \
+	  $(call layout_verdict,$@)
+
 # IR DROP SPLIT
 # The drops of a partition and of the top add, so each rail's worst
 # partition drop plus the top's drop must stay within the total.
@@ -188,12 +202,17 @@ layout_bad_copy = mkdir -p $(layout_bad_out) && BAD_KIND=$(1) BAD_SOURCE=$(2) BA
   { tail -n 2 $(layout_bad_out)/$(3).log; exit 1; }
 layout_bad_check = $(MAKE) --no-print-directory $(1) LAYOUT_OUT=$(layout_bad_out)
 
-.PHONY: check-utilization-bad check-slvt-bad check-channels-bad check-clock-insertion-bad \
+.PHONY: check-scan-en-bounds check-scan-en-bounds-bad check-utilization-bad check-slvt-bad check-channels-bad check-clock-insertion-bad \
   check-ir-split-bad check-pins-bad
 
 check-utilization-bad:
 	@$(call layout_bad_copy,rows,$(LAYOUT_PLACED_dcmp_stream),dcmp_stream_rows.odb)
 	@$(call layout_bad_check,check-utilization) LAYOUT_PLACED_dcmp_stream=$(layout_bad_out)/dcmp_stream_rows.odb
+
+# The shift SDC without its two scan_en bounds.
+check-scan-en-bounds-bad:
+	@mkdir -p $(layout_bad_out) && grep -v 'ignore_clock_latency 10000' constraints/dcmp_shift.sdc > $(layout_bad_out)/dcmp_shift.sdc
+	@$(call layout_bad_check,check-scan-en-bounds) BOUNDS_SDC=$(layout_bad_out)/dcmp_shift.sdc
 
 check-slvt-bad:
 	@$(call layout_bad_copy,slvt,$(SLVT_DB_dcmp_compressor),dcmp_compressor_slvt.odb)

@@ -417,3 +417,59 @@ Revision B's top keeps revision A's clock tree cells and places, and only its wi
 After that run, ``make FLOW_VARIANT=revb check-recovery-goals check-ir-split check-flat-timing``: ``check-recovery-goals`` FAIL on the top (3,330 against 2,937; compressor 1,335 and stream partition 1,555 pass; 11.398 mW outside the partitions, goal 11.5), ``check-ir-split`` PASS (worst total 2.319%), ``check-flat-timing`` FAIL on one boundary path: hold out of ``u_compressor_1`` 14.66 ps at FF against the plan's 15 ps (setup +33.7 ps, hold +4.1 ps overall, compressor paths at least 14.7 ps). ``check-scan-shift`` PASS on revision B (38 chains, no mismatch, unknown bit or wrong length). ``make FLOW_VARIANT=revb check-engine-lib``: FAIL, 47 output arcs (41 ``m_axis_tdata``, 3 ``m_axis_tkeep``, 2 ``s_axis_tready`` at FF, 1 ``m_axis_tdata`` at SS) up to 13.8 ps earlier in the views than in flat timing; clock tree arcs within 5.9 ps. ``make FLOW_VARIANT=revb check-partition-libs``: PASS (revision B's compressor within 2.2 ps, stream partition 3.6 ps).
 
 Revision A's top sign-off ran again on the same database from commit 0ab44ce with ``--record`` (00:30 to 02:00, 5 jobs, into a folder of its own): SIGNOFF PASS, 29 checks, with the figures of the make's run (+19.1 ps, +1.1 ps, 178.46 mW). ``runs/signoff.csv`` now holds the figures of both tops of this build; its summary is ``runs/signoff/dcmp.txt``.
+Reset crossings and scan enable: clean build of commit d3b6238
+---------------------------------------------------------------
+
+This build lays out the RTL of commit 34af3eb (the pclk registers and the ``clk`` side's crossing flops take their synchronizer's output, ``runs/function.rst``) and the constraints of commit b951a26 (``scan_en`` timed in shift mode, the flow's exceptions for it, the SRAM's checks derated) in both revisions, with the hand-off constraints of commit d3b6238. It ran on a fresh clone with an empty build folder, beside a link to the locked files so that sign-off's ``lock`` check compared them, at the pinned thread counts.
+
+The clone was made at commit 998dd34 at 19:11 UTC on 2026-12-28, and the partitions of both revisions were built from it (``make place-dcmp_compressor``, then ``make final-<partition> views-<partition>`` for each of revision A's partitions and ``make FLOW_VARIANT=revb views-dcmp_compressor``). The later commits change no partition's stage input: the compressor's RTL and flow constraints, the stream partition's and the flow scripts are those of commit 998dd34. The clone was moved to commit d3b6238 at 20:37, while the stream partition and revision B's compressor were still routing, and every later make reported each partition stage up to date. From 21:08 the phases of ``make signoff SIGNOFF_RECORD=--record`` ran as its recipe runs them, except that revision A's top and the partitions' sign-off runs started as soon as revision A's partitions were built, without waiting for revision B's compressor (``signoff-dcmp_compressor_revb`` followed it at 21:17). The make's recipe itself was not run, so this is not one ``make signoff`` of one commit, and the release needs that run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict with ``--record``
+     - Setup, hold
+     - Power at TT (estimate)
+     - Sign-off run ended (UTC)
+   * - ``dcmp_compressor``
+     - SIGNOFF PASS, 28 checks
+     - +21.1 ps, +11.1 ps
+     - 39.80 mW
+     - 22:00
+   * - ``dcmp_stream``
+     - SIGNOFF PASS, 27 checks
+     - +31.8 ps, +2.0 ps
+     - 7.96 mW
+     - 21:46
+   * - ``dcmp_compressor_revb``
+     - SIGNOFF PASS, 29 checks
+     - +17.1 ps, +10.2 ps
+     - 39.84 mW
+     - 22:07
+   * - ``dcmp``
+     - SIGNOFF FAIL: 28 checks passed, ``exceptions`` failed
+     - +27.6 ps, +2.2 ps
+     - 178.61 mW with its partitions
+     - 01:42
+   * - ``dcmp_revb``
+     - SIGNOFF FAIL: 28 checks passed, ``electrical`` and ``exceptions`` failed
+     - +33.1 ps, +1.1 ps
+     - 178.87 mW with its partitions
+     - 01:42
+
+The partitions came out with exactly the figures of release 1.1's earlier clean builds, so the SRAM check derate changed no repair in the compressor. With the derate, the worst hold at an SRAM input of revision A's compressor is +51.5 ps at FF (``u_oq1/u_macro/wd_in[53]``, 55 ps hold time), read in an OpenROAD session on sign-off's FF extraction. Both partitions pass in shift mode with ``scan_en`` timed (compressor setup +2,273.7 ps at SS, stream partition +2,357.4 ps).
+
+Both tops fail ``exceptions`` on the same item::
+
+    fail paths: 2 of 17 exceptions match no path in any mode: set_max_delay at constraints/dcmp_shift.sdc:102, set_max_delay at constraints/dcmp_shift.sdc:104
+
+Those are the bounds of ``scan_en`` counted from the other shift clock. In an OpenROAD session on revision A's routed top at SS with the shift SDC, the path from ``scan_en`` (clk) to ``u_apb_regs/read_value[31]`` is required at 9,931.9 ps by ``max_delay`` 10,000 with them, slack +4,575.0 ps, and at 931.9 ps by the crossing bound without them, slack -4,425.0 ps. They match real paths, so the item is listed as a fault of the sign-off command, and ``make check-scan-en-bounds`` stands in: it requires each of the two pairs to have paths whose worst is required by the 10 ns bound and met (revision A: 86 endpoints from clk to pclk, slack +4,574.8 ps, and 4,666 from pclk to clk, +5,048.9 ps; PASS), and ``make check-scan-en-bounds-bad`` fails on the SDC without the two lines (4 misses, -4,425.2 and -3,951.1 ps). It was run from the checkout on this build's databases; revision B's top was not run through it.
+
+Revision B's top also fails ``electrical``: one pin at 332 ps against the 320 ps slew limit at SS, ``g_spine_deal[3].u_spine_deal/_696_/A2``, in both modes. Revision B's top stage repairs hold and routes again but repairs no slew, and no ECO was run on it in this session. Both are listed in ``signoff/pending``.
+
+The top's ECO session read its own setup at -59.3 ps after buffering the partitions' inputs and the engine's outputs and repairing slew, and at -81.8 ps after repair (with 70 ps of extra setup uncertainty at the partitions' clock pins). On the base run's final database with the flow SDC the worst setup was +31.7 ps (``scan_out[13]``), so the ECO's edits made the flow-only path go negative; which path it is was not traced. Sign-off reads +27.6 ps of setup on the ECO'd top. Only 2 nets kept their wires as near-critical (89 in the release run of commit fcd4b03).
+
+Project checks of revision A that had ended when the session's time ran out: ``check-utilization`` FAIL (stream partition 43.3% placed against 54%, listed), ``check-slvt`` PASS (0.1%, 0.5%, 0.5%), ``check-channels`` PASS (9.72 um), ``check-clock-insertion`` PASS (worst boundary skew 23.9 ps), ``check-scan-shift`` PASS (38 chains), ``check-xprop`` PASS, ``check-mutant-proofs`` PASS, ``check-outline`` PASS. The late checks of revision A (flat timing, engine and partition Liberty, IR split, pins, recovery goals) were running and were cut off. Revision B's project checks, both revisions' late checks and ``make handoff`` (with the new hand-off SDC writer) did not run. The hand-off SDC writer was run by hand on revision A's compressor only (``doc/integration.rst``).
+
+A CI rehearsal of commit d3b6238 on a clean clone with an empty HOME at ``nice`` 19 beside this build gave ``ci: 5 passed, 0 failed`` (21:20 to 21:45).

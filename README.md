@@ -2,52 +2,42 @@
 
 Dumfries-CMP is a four-lane dictionary compression engine for the host write path of an enterprise SSD controller. It takes 4 KiB blocks on a 128-bit AXI4-Stream input at the full rate of a PCIe Gen5 x4 link (15.75 GB/s), deals them round-robin to four compressor lanes, and returns each block in arrival order as an 8-byte header (lengths, raw flag, framing-error flag, CRC-32C) and its payload: the compressed code stream, or the raw block when the code stream would exceed 4,032 bytes. Each lane searches a 64-entry move-to-front dictionary of 4-byte tuples once a cycle. The engine is built in ASAP7 at 1.0 GHz at the SS corner, in three levels: the top `dcmp`, the stream partition `dcmp_stream` and four copies of the compressor partition `dcmp_compressor`, with 16 `fakeram_256x128` macros.
 
-![Routed engine: four compressors along the south edge, the stream partition at the centre of the north band](runs/images/dcmp_final.png)
+![Routed engine of release 1.0: four compressors along the south edge, the stream partition at the centre of the north band](runs/images/dcmp_final.png)
 
 ## Status
 
 Release 1.0 is commit 3c203b4 (section Release 1.0 below): both revisions signed off at every level with `signoff run --release`, and every project check passing. That commit stays buildable from its own checkout.
 
-Release 1.1 (power and area recovery, every layout inside its die) is under way on main and is not signed off. Its changes are in: storage clock gating of the beat buffers and the header queue, hold repair margins per level and path class from measured differences, scan chains walked gate by gate and, at the top, taken again leaf by leaf after the tree with each leaf latest clock first, SRAM clocks that lead the registers, every level's north row removed and the supply grid cut back to the die, the project checks `check-outline` and `check-recovery-goals`, and, from commit 4de2bd4, a top ECO that balances the partitions at both corners on kept clock wires, keeps the boundary hold margin off the scan links, counts the stream partition's outputs as boundary paths and buffers the engine's far outputs at their pins.
+Main holds release 1.1's power and area recovery (storage clock gating of the beat buffers and the header queue, hold repair margins per level and path class, scan chains walked gate by gate and taken again leaf by leaf at the top, SRAM clocks that lead the registers, every layout inside its die, and the top ECO that balances the partitions on kept clock wires and keeps the wires of near-critical paths) and, from commits 34af3eb to d3b6238:
 
-The partitions' figures come from the first clean `make signoff SIGNOFF_RECORD=--release` of release 1.1, on a fresh clone of commit f2c3b9f with an empty build folder (`runs/make-signoff.rst`, Release 1.1: first clean run). No later commit changes a partition's inputs. The tops' figures come from a working build of commit 4de2bd4 in that clone, made stage by stage on those partitions: revision A's top from its tree stage on, then revision B's top stage (`runs/recovery-trials.rst`, Top ECO after the first clean build).
+- the pclk registers and the clk side's crossing flops take reset at the first edge after their reset falls, so a framing event that the pclk side has not yet acknowledged is delivered after a `presetn` (interface specification, Resets); the testbench's presetn sweep over that edge fails on the earlier RTL and passes on this one (`runs/function.rst`, A framing event lost through presetn)
+- `scan_en` timed in shift mode at its budget at every level (4.0 ns on each shift clock at the top, its pclk branch included, and 7.0 ns at the partitions), where it was held by case analysis, and the flow's exceptions for it and `test_mode` with true reasons
+- the SRAM's setup and hold checks derated by 10% toward the worse side with its delays, in every SDC that times the macro (flat timing included)
+- hand-off constraints written as plain SDC, each port budget with its reference pin (`doc/integration.rst`)
+- the interface specification's statements on resets, counters, events and ports made exact
 
-| Level | Release 1.0 | Release 1.1 |
-|---|---|---|
-| `dcmp_compressor` | SIGNOFF PASS, setup +15.0 ps, hold +6.7 ps, 39.91 mW, 3,178 hold-fixing cells | **SIGNOFF PASS** (clean build of f2c3b9f), 29 checks, setup +21.1 ps, hold +11.1 ps, 39.80 mW, 1,378 hold-fixing cells |
-| `dcmp_stream` | SIGNOFF PASS, +42.8 ps, +12.2 ps, 15.43 mW, 26,698 cells, 4,297 hold-fixing cells | **SIGNOFF PASS** (clean build of f2c3b9f), 28 checks, +31.8 ps, +2.0 ps, 7.96 mW, 18,779 cells, 1,555 hold-fixing cells |
-| `dcmp` | SIGNOFF PASS, +1.7 ps, +10.2 ps, 190.44 mW, own cells 15.38 mW, 21,464 cells, 5,641 hold-fixing cells | **SIGNOFF FAIL** (working build of 4de2bd4, `--record`), 28 checks passed, failed `slack`: setup -2.4 ps at SS on one output budget (`u_compressor_3/scan_out[1]` to `scan_out[13]`), hold +5.7 ps, engine 178.49 mW, own cells 11.32 mW, 16,459 cells, 2,316 hold-fixing cells; DRC, LVS and goals pass |
-| `dcmp_compressor_revb` | SIGNOFF PASS, +10.8 ps, +7.1 ps, 39.97 mW, 3,030 hold-fixing cells | **SIGNOFF PASS** (clean build of f2c3b9f), 30 checks, +17.1 ps, +10.2 ps, 39.84 mW, 1,335 hold-fixing cells |
-| `dcmp_revb` | SIGNOFF PASS, +28.2 ps, +12.6 ps, 190.75 mW, 5,874 hold-fixing cells | top stage of the working build of 4de2bd4 from revision A's top above: 0 routing violations, 2,642 hold-fixing cells, boundary skew 20.1 ps, flat timing setup +34.6 ps and hold +3.3 ps; its sign-off run (`--record`) had passed every check but `drc`, which was still running, when the machine stopped, so it has no verdict |
+The figures below come from one build (README figures from commit d3b6238) of both revisions on a fresh clone of commit d3b6238 with an empty build folder, run as the phases of `make signoff SIGNOFF_RECORD=--record` (`runs/make-signoff.rst`, Reset crossings and scan enable: clean build of commit d3b6238). Every figure that rests on the compressors' SRAMs, the compressor's and the engine's timing and power, is an estimate, since the kit gives `fakeram_256x128` a typical view only (derated by 10%).
 
-Release 1.1 targets (goals in `signoff/*.toml` and `checks/recovery_goals.toml`; release 1.0's figure in brackets):
-
-| Target | Goal | Release 1.1 | Run |
+| Level | Verdict (`--record`) | Setup, hold | Power at TT (estimate) |
 |---|---|---|---|
-| Stream partition cells at synthesis | at most 23,500 | 18,779 (26,698) | sign-off `size` and `goals`, clean build |
-| Stream partition power, TT workload | at most 10.0 mW | 7.96 mW (15.43) | sign-off `power` and `goals`, clean build |
-| Top's own cells at synthesis | at most 19,800 | 16,459 (21,464) | sign-off `size` and `goals` |
-| Engine power outside its partitions | at most 11.5 mW | 11.32 mW (15.38) | `make check-recovery-goals`, working build of 4de2bd4 |
-| Engine power, revisions A and B | at most 182 mW | 178.49 mW (190.44) in the working build of 4de2bd4; revision B not measured (its sign-off did not finish) | sign-off `power` and `goals` |
-| Hold-fixing cells: compressor A, stream, top A | at most 1,589, 2,148, 2,820 | 1,378, 1,555 (clean build), 2,316 (working build of 4de2bd4) | `make check-recovery-goals` |
-| Hold-fixing cells: compressor B, top B | at most 1,515, 2,937 | 1,335 (clean build), 2,642 (working build of 4de2bd4) | counted by name in the final database; `make FLOW_VARIANT=revb check-recovery-goals` reads revision B's top sign-off |
-| No shape past a level's die | none | none at any level of either revision (clean build) | `make check-outline` |
+| `dcmp_compressor` | **SIGNOFF PASS**, 28 checks | +21.1 ps, +11.1 ps (estimate) | 39.80 mW |
+| `dcmp_stream` | **SIGNOFF PASS**, 27 checks | +31.8 ps, +2.0 ps | 7.96 mW |
+| `dcmp` | **SIGNOFF FAIL**: 28 passed, `exceptions` failed (listed as a fault of the command, below) | +27.6 ps, +2.2 ps (estimate) | 178.61 mW |
+| `dcmp_compressor_revb` | **SIGNOFF PASS**, 29 checks | +17.1 ps, +10.2 ps (estimate) | 39.84 mW |
+| `dcmp_revb` | **SIGNOFF FAIL**: 28 passed, `electrical` and `exceptions` failed | +33.1 ps, +1.1 ps (estimate) | 178.87 mW |
 
-Project checks of revision A on the working build of 4de2bd4: `check-clock-insertion` (worst boundary skew 22.0 ps), `check-flat-timing` (setup +7.7 ps, hold +4.1 ps, compressor boundaries at least 23.5 ps), `check-engine-lib` (within 3.6 ps; outputs within 0.8 ps), `check-recovery-goals`, `check-ir-split` (worst total 2.664%), `check-scan-shift` (38 chains), `check-xprop`, `check-outline`, `check-slvt`, `check-channels` and `check-mutant-proofs` pass; `check-utilization` fails on the stream partition (43.3% against 54%, listed). `check-partition-libs` passed on the clean build (partitions unchanged). Revision B's top on the same build: `check-clock-insertion` (worst boundary skew 20.1 ps), `check-flat-timing` (setup +34.6 ps, hold +3.3 ps, compressor boundaries at least 18.8 ps, on the flow's extraction), `check-engine-lib` (within 3.7 ps), `check-outline` and `check-pins` (2,488 ports in 7 comparisons, none moved) pass. Its scan shift, four-state reset and IR split were not run again on this top.
+The design is not signed off. Open items:
 
-CI (`.ci/run`) was rehearsed on a clean clone of commit 4de2bd4 with an empty HOME: `ci: 5 passed, 0 failed` in 64 minutes at the lowest priority beside the runs above. Later commits change only records, the README and `signoff/pending`.
+- Both tops fail sign-off's `exceptions` check, which reports that the two `scan_en` bounds of the shift SDC match no path. On revision A's routed top they set the required time of 86 endpoints from clk to pclk and 4,666 from pclk to clk, and without them those paths read -4,425 ps against the 1 ns crossing bound. This is listed in `signoff/pending` as a fault of the command, and `make check-scan-en-bounds` stands in (PASS on revision A; `make check-scan-en-bounds-bad` fails on the SDC without the bounds). Revision B's top was not run through it.
+- Revision B's top fails `electrical` on one pin, `g_spine_deal[3].u_spine_deal/_696_/A2` at 332 ps against the 320 ps slew limit at SS. Its top stage repairs no slew and no ECO has been run for it (listed).
+- `make check-utilization`: the stream partition is placed at 43.3% against the plan's 54% (listed).
+- Not run on this build: revision A's late checks (flat timing, engine and partition Liberty, IR split, pins, recovery goals; cut off), every project check of revision B, and `make handoff`, so the new hand-off SDC writer has run only by hand on revision A's compressor. The database checks of revision A passed except utilization (`runs/make-signoff.rst`).
+- The rst_n sweep of `+test=sweep_event` accepts either outcome for a fall in the about 10 clk cycles between the edge that sets IRQ_STATUS and irq rising (`runs/function.rst`).
+- The top ECO's session reads its own setup at -81.8 ps after its edits on a flow-only path that was not traced, and kept only 2 near-critical nets' wires; sign-off reads +27.6 ps.
+- `doc/integration.rst`'s figures that follow the tops are still release 1.0's, as before.
+- The release 1.0 open items below stand, except that the top's M9 straps are cut back to the die.
 
-The hold-fixing counts of 1.0 are those of `make recovery-figures` on the clean rebuild of release 1.0, which also counts buffers named under a module (3,178 where a count of top-level names gives 2,907).
-
-Open items of release 1.1:
-
-- Release 1.1 is not signed off. No clean `make signoff` has run on commit 4de2bd4 or later, nor `signoff run --release` on either top, nor `make handoff`. The next step is that clean run on one commit.
-- Revision A's top fails sign-off's `slack` by 2.4 ps at SS on `scan_out[13]`, from `u_compressor_3`'s scan output through four buffers to the port (func mode, port budget). The ECO routes every signal net again, and that path's wires came out 25.6 ps slower than in the first clean build, where it read +19.1 ps. Flat timing of the same build reads +7.7 ps of setup at worst, since the compressor's flow view reads its scan output late. From commit fcd4b03 the ECO keeps the wires of every net that it did not touch and that lies on a path with less than 40 ps of setup slack, and that commit's pending list no longer carries the miss; a clean `make signoff` of that commit is the first build of it.
-- `make check-utilization`: the stream partition's placed utilization is 43.3% against the plan's 54%, since storage gating took 7,900 cells out of its locked outline. The target is kept and the miss is listed.
-- `doc/integration.rst`: the figures that follow the tops (the partitions' skew against the top's registers, the engine's insertion delay, power, abstracts) are still release 1.0's, and the stream partition's insertion figures are release 1.1's (238.9 and 139.1 ps). They are to be written again from the signed-off release 1.1 tops.
-- The ECO's session reads a partition's clock pin 4 to 17 ps earlier against the top's registers than `check-clock-insertion` does on the routed result (`runs/recovery-trials.rst`). Not traced.
-- The working build's tree stage ran with `flow/dcmp/cts_post.tcl` as in commit 4de2bd4 but for the wording of one comment, and revision A's ECO ran three times in it, twice from a make that had read an older script: the last run and the one before it gave the same hold-fixing count and netlist size (`runs/recovery-trials.rst`).
-- The release 1.0 open items below (Release 1.0 figures) stand, except that the top's M9 straps are cut back to the die from commit f7364b3.
+CI (`.ci/run`) on a clean clone of commit d3b6238 with an empty HOME: `ci: 5 passed, 0 failed` in 25 minutes at `nice` 19 beside the build.
 
 ### Release 1.0 figures
 
@@ -104,7 +94,7 @@ It was made in two steps on one clone and build (`runs/make-signoff.rst`, Releas
 
 ## Release 1.1
 
-Release 1.1 has no commit yet. It will hold the RTL with storage clock gating (the compressor's RTL unchanged, the locked testbench unchanged) and both revisions rebuilt from it, with the hold margins, chain order, SRAM clocks and die-bound layouts above, once a clean `make signoff` gives SIGNOFF PASS at all five configurations.
+Release 1.1 has no commit yet. It will hold the RTL with storage clock gating and the mended reset crossings and both revisions rebuilt from it, with the hold margins, chain order, SRAM clocks and die-bound layouts above, once a clean `make signoff` gives SIGNOFF PASS at all five configurations.
 
 ## Documents
 
