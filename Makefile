@@ -259,23 +259,34 @@ eco-dcmp: final-dcmp
 
 # REVISION B TOP
 # Revision B's top is revision A's routed top with revision B's compressors
-# on the shorter die (revb_top.tcl), from which the flow's final report and
-# GDS follow. Revision A's top is built first, in a make of its own.
+# on the shorter die (revb_top.tcl, which writes 6_1_revb.odb here), then
+# repaired for transition on its routed extraction (revb_eco.tcl, which
+# writes 6_1_fill.odb), from which the flow's final report and GDS follow.
+# Revision A's top is built first, in a make of its own.
 .PHONY: revb-dcmp
 revb_hash_dcmp = $(call digest,flow/scripts/revb_top.tcl flow/dcmp/pdn.tcl flow/scripts/grid_clip.tcl \
   flow/scripts/report_area.tcl $(final_inputs),$(call \
   base_hash,eco_hash_dcmp) $(views_hash_dcmp_compressor) $(variant_settings_dcmp))
+revb_eco_hash_dcmp = $(call digest,flow/scripts/revb_eco.tcl,$(revb_hash_dcmp))
 revb-dcmp: views-dcmp_compressor
 	@$(MAKE) --no-print-directory FLOW_VARIANT=base eco-dcmp
 	@stamp=$(call results,dcmp)/revb.stamp; hash=$(revb_hash_dcmp); \
-	if [ -f $(call results,dcmp)/6_final.gds ] && [ "$$(cat $$stamp 2>/dev/null)" = "$$hash" ]; then \
-	  echo "revb-dcmp: up to date"; \
+	if [ -f $(call results,dcmp)/6_1_revb.odb ] && [ "$$(cat $$stamp 2>/dev/null)" = "$$hash" ]; then \
+	  echo "revb-dcmp: revision B's top is up to date"; \
 	else \
-	  rm -f $$stamp && mkdir -p $(call results,dcmp) && \
+	  rm -f $$stamp $(call results,dcmp)/revb_eco.stamp && mkdir -p $(call results,dcmp) && \
 	  for file in 5_route.sdc 6_1_fill.sdc 6_final.sdc; do cp $(eco_results)/6_final.sdc $(call results,dcmp)/$$file || exit 1; done && \
 	  cp $(eco_results)/scan_chains.txt $(call results,dcmp)/ && \
 	  $(call orfs,dcmp,$(DONT_USE)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/revb_top.tcl \
 	    RUN_LOG_NAME_STEM=6_revb DCMP_REVB_START=$(eco_results) && \
+	  mv $(call results,dcmp)/6_1_fill.odb $(call results,dcmp)/6_1_revb.odb && echo "$$hash" > $$stamp; \
+	fi
+	@stamp=$(call results,dcmp)/revb_eco.stamp; hash=$(revb_eco_hash_dcmp); \
+	if [ -f $(call results,dcmp)/6_final.gds ] && [ "$$(cat $$stamp 2>/dev/null)" = "$$hash" ]; then \
+	  echo "revb-dcmp: its transition repair is up to date"; \
+	else \
+	  rm -f $$stamp $(call results,dcmp)/6_1_fill.odb $(call results,dcmp)/6_final.gds && \
+	  $(call orfs,dcmp,$(DONT_USE)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/revb_eco.tcl RUN_LOG_NAME_STEM=6_revb_eco && \
 	  test -f $(call results,dcmp)/6_1_fill.odb && \
 	  $(call orfs,dcmp,$(DONT_USE)) do-6_final.sdc do-6_report do-gds && \
 	  test -f $(call results,dcmp)/6_final.gds && echo "$$hash" > $$stamp; \
@@ -445,7 +456,7 @@ handoff_views_inputs = flow/scripts/write_handoff_views.tcl flow/scripts/clock_l
 engine_views := dcmp.lef dcmp_slow.lib dcmp_fast.lib dcmp_typical.lib
 engine_views_run = $(call handoff_views_run,dcmp,$(1),FLOW_VARIANT=$(top_variant),DCMP_VIEW_DIR=$(top_results) \
   DCMP_ENGINE_ABSTRACT=$(2))
-top_hash = $(if $(filter revb,$(FLOW_VARIANT)),$(revb_hash_dcmp),$(eco_hash_dcmp))
+top_hash = $(if $(filter revb,$(FLOW_VARIANT)),$(revb_eco_hash_dcmp),$(eco_hash_dcmp))
 engine_views_hash = $(call digest,$(handoff_views_inputs) flow/scripts/abstract_pins.py \
   flow/scripts/abstract_outline.py flow/scripts/abstract_windows.py $(DCMP_SDC_DIR)/dcmp_func.sdc,$(top_hash))
 
