@@ -105,25 +105,28 @@ detailed_placement
 foreach inst $unchanged {
   $inst setPlacementStatus PLACED
 }
+filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 utl::info FLW 1032 "revb_eco: [llength $changed] cells added or resized"
 
 # ROUTING
 # An incremental route that kept every other net's wires and routed only
 # the 10 nets of the 5 buffers that the repair added in the build of commit
-# d3b6238 grew to 587,367 violations within its first iteration, so every
-# signal net is routed again on a new global route, as revb_top.tcl does,
-# and the clock nets keep their wires.
+# d3b6238 reached 283,867 violations a fifth of the way through its first
+# iteration, so every signal net is routed again on a new global route, in
+# the order of revb_top.tcl, whose route of the whole top converged: the
+# fillers are placed and the top is routed globally before the signal wires
+# are removed, and the clock nets keep their wires. Run with the fillers
+# left out and the wires removed before the global route, the first
+# iteration ended at 65,946 violations with 49 clock nets broken (DRT-0206).
+global_route -congestion_report_file $::env(REPORTS_DIR)/6_revb_eco_congestion.rpt -verbose
 foreach net [$block getNets] {
   if { [$net getSigType] ni {POWER GROUND CLOCK} && [$net getWire] != "NULL" } {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -congestion_report_file $::env(REPORTS_DIR)/6_revb_eco_congestion.rpt -verbose
 detailed_route -output_drc $::env(REPORTS_DIR)/6_revb_eco_drc.rpt -droute_end_iter 64 -verbose 1
-filler_placement $::env(FILL_CELLS)
 check_placement
-global_connect
 if { ![design_is_routed] } {
   utl::error FLW 1033 "revb_eco: the design has unrouted nets"
 }
