@@ -260,14 +260,14 @@ eco-dcmp: final-dcmp
 # REVISION B TOP
 # Revision B's top is revision A's routed top with revision B's compressors
 # on the shorter die (revb_top.tcl, which writes 6_1_revb.odb here), then
-# repaired for transition on its routed extraction (revb_eco.tcl, which
-# writes 6_1_fill.odb), from which the flow's final report and GDS follow.
+# extracted (revb_extract.tcl) and repaired for transition on that
+# extraction (revb_eco.tcl, which writes 6_1_fill.odb), from which the flow's final report and GDS follow.
 # Revision A's top is built first, in a make of its own.
 .PHONY: revb-dcmp
 revb_hash_dcmp = $(call digest,flow/scripts/revb_top.tcl flow/dcmp/pdn.tcl flow/scripts/grid_clip.tcl \
   flow/scripts/report_area.tcl $(final_inputs),$(call \
   base_hash,eco_hash_dcmp) $(views_hash_dcmp_compressor) $(variant_settings_dcmp))
-revb_eco_hash_dcmp = $(call digest,flow/scripts/revb_eco.tcl,$(revb_hash_dcmp))
+revb_eco_hash_dcmp = $(call digest,flow/scripts/revb_extract.tcl flow/scripts/revb_eco.tcl,$(revb_hash_dcmp))
 revb-dcmp: views-dcmp_compressor
 	@$(MAKE) --no-print-directory FLOW_VARIANT=base eco-dcmp
 	@stamp=$(call results,dcmp)/revb.stamp; hash=$(revb_hash_dcmp); \
@@ -286,6 +286,7 @@ revb-dcmp: views-dcmp_compressor
 	  echo "revb-dcmp: its transition repair is up to date"; \
 	else \
 	  rm -f $$stamp $(call results,dcmp)/6_1_fill.odb $(call results,dcmp)/6_final.gds && \
+	  $(call orfs,dcmp,$(DONT_USE)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/revb_extract.tcl RUN_LOG_NAME_STEM=6_revb_extract && \
 	  $(call orfs,dcmp,$(DONT_USE)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/revb_eco.tcl RUN_LOG_NAME_STEM=6_revb_eco && \
 	  test -f $(call results,dcmp)/6_1_fill.odb && \
 	  $(call orfs,dcmp,$(DONT_USE)) do-6_final.sdc do-6_report do-gds && \

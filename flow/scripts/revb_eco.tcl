@@ -5,8 +5,9 @@
 # 332 ps at SS against the limit of 320 ps on the routed extraction, where
 # the global route's estimate read 225 ps. No margin on that estimate would
 # have caught it, so transition and load are repaired here on the routed
-# extraction, and only the nets that the repair changes are routed again. It reads 6_1_revb.odb, which revb_top.tcl wrote, and writes
-# 6_1_fill.odb, from which the flow's final report and GDS steps continue.
+# extraction (revb_extract.tcl), and the top is routed again. It reads
+# 6_1_revb.odb, which revb_top.tcl wrote, and writes 6_1_fill.odb, from
+# which the flow's final report and GDS steps continue.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_revb.odb 6_1_fill.sdc
 set block [ord::get_db_block]
@@ -25,12 +26,10 @@ if { [env_var_exists_and_non_empty FASTROUTE_TCL] } {
 }
 
 # EXTRACTION
-# The flow's final step extracts with the same rules, so this session reads
-# the parasitics that the final report and sign-off read.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# revb_extract.tcl extracted 6_1_revb.odb with the rules of the flow's final
+# step, so this session reads the parasitics that the final report and
+# sign-off would read of it.
 set spef $::env(RESULTS_DIR)/6_1_revb.spef
-write_spef $spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
@@ -43,8 +42,8 @@ dcmp_revb_eco_summary start
 
 # REPAIR
 # Only the nets with an input over 90% of the libraries' limit of 320 ps on
-# the extraction are repaired: every other net keeps its wire, and every
-# cell of the start keeps its place (sign-off holds revision A's placement
+# the extraction are repaired: no other net is changed, and every cell of
+# the start keeps its place (sign-off holds revision A's placement
 # and clock tree frozen). New nets get a placement estimate, the others keep
 # their extraction, and the margin is that of revision A's ECO stage, whose
 # slew repair reads its routed extraction in the same way.
@@ -131,8 +130,11 @@ if { ![design_is_routed] } {
   utl::error FLW 1033 "revb_eco: the design has unrouted nets"
 }
 
-# The routed result is extracted again, as the final step will.
+# The routed result is extracted, as the final step will, for the
+# session's last summary.
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/6_1_fill.spef
 write_spef $spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
