@@ -473,3 +473,10 @@ The top's ECO session read its own setup at -59.3 ps after buffering the partiti
 Project checks of revision A that had ended when the session's time ran out: ``check-utilization`` FAIL (stream partition 43.3% placed against 54%, listed), ``check-slvt`` PASS (0.1%, 0.5%, 0.5%), ``check-channels`` PASS (9.72 um), ``check-clock-insertion`` PASS (worst boundary skew 23.9 ps), ``check-scan-shift`` PASS (38 chains), ``check-xprop`` PASS, ``check-mutant-proofs`` PASS, ``check-outline`` PASS. The late checks of revision A (flat timing, engine and partition Liberty, IR split, pins, recovery goals) were running and were cut off. Revision B's project checks, both revisions' late checks and ``make handoff`` (with the new hand-off SDC writer) did not run. The hand-off SDC writer was run by hand on revision A's compressor only (``doc/integration.rst``).
 
 A CI rehearsal of commit d3b6238 on a clean clone with an empty HOME at ``nice`` 19 beside this build gave ``ci: 5 passed, 0 failed`` (21:20 to 21:45).
+
+Revision B's transition repair: commit 78bca21 on the clone of commit d3b6238
+-----------------------------------------------------------------------------
+
+The clone of the section above moved to commit 78bca21 at 07:17 UTC on 2026-12-29. Its changes after commit d3b6238 touch revision B's top stage (``Makefile``: ``revb_top.tcl`` now writes ``6_1_revb.odb``, and ``revb_extract.tcl`` and ``revb_eco.tcl`` follow it), the check and records of commit 3f20f6d, and no other stage's input. ``make FLOW_VARIANT=revb revb-dcmp`` reported revision B's top stage up to date (its content hash equal to the stamp of the d3b6238 build; ``6_1_revb.odb`` is a copy of that build's ``6_1_fill.odb``, the file that the stage now writes under the new name) and ran the extraction, the repair, the route and the final steps (@@ECO_TIMES@@). The steps that followed ran as ``make signoff``'s recipe runs them for revision B: ``make signoff-dcmp_revb SIGNOFF_RECORD=--record`` beside ``make FLOW_VARIANT=revb project-checks-db``, then ``project-checks-late`` and ``handoff`` of revision B. Revision A's late checks and ``make handoff`` ran on the same clone at commit 3f20f6d, whose changes after d3b6238 touch no stage input, before revision B's repair.
+
+@@RESULTS@@

@@ -1,7 +1,7 @@
 Revision B top
 ==============
 
-Revision B's top is revision A's routed top (the ECO variant's ``6_final.odb``) with revision B's compressors on a die 4.86 um shorter at the south, built by a scripted stage, ``make FLOW_VARIANT=revb revb-dcmp`` (``flow/scripts/revb_top.tcl``). The flow's final report and GDS steps then continue from its ``6_1_fill.odb``. The stream partition, the top's own cells, its clock tree and every wire that meets no changed shape keep revision A's places.
+Revision B's top is revision A's routed top (the ECO variant's ``6_final.odb``) with revision B's compressors on a die 4.86 um shorter at the south, built by a scripted stage, ``make FLOW_VARIANT=revb revb-dcmp`` (``flow/scripts/revb_top.tcl``), and then repaired for transition on its routed extraction (``flow/scripts/revb_extract.tcl`` and ``flow/scripts/revb_eco.tcl``, section Transition repair below). The flow's final report and GDS steps continue from the repair's ``6_1_fill.odb``. The stream partition, the top's own cells and its clock tree keep revision A's places and wires, and every signal net is routed again.
 
 The stage
 ---------
@@ -85,3 +85,21 @@ Revision B's abstract now gives every such piece back as an obstruction at its d
 The fourth round's full sign-off run (``make signoff-dcmp_revb SIGNOFF_RECORD=--record``, commit 8a4d34c's content) gave SIGNOFF PASS with 30 checks passed and ``antenna``, ``rebuilt``, ``faults`` and ``record`` not applicable: setup +28.2 ps at the ports and +56.8 ps inside at SS, hold +12.6 ps at FF, IR drop 1.489% (VDD) and 1.868% (VSS), ``lvs`` with 0 shorts and 0 opens of 29,597 nets, ``drc`` on 188 of the 936 windows, ``frozen`` with 0 changes, and 190.8 mW at TT. Its summary is ``runs/signoff/dcmp_revb.txt`` and its figures are in ``runs/signoff.csv``. The run took 81 minutes with 14 jobs beside a clean ``make signoff``, 77 of them in ``drc``.
 
 Flat timing on the third round (``make FLOW_VARIANT=revb check-flat-timing``, the partitions from their sign-off extraction, the top from the flow's) passed: setup +20.9 ps, hold +7.0 ps, every compressor path at least 19.0 ps. Scan shift through every chain (the top's 28 on the third round's netlist, the partitions' on their final netlists) and the four-state reset passed on revision B's final netlists.
+
+Transition repair
+-----------------
+
+The clean build of commit d3b6238 failed sign-off's ``electrical`` on revision B's top at one pin, ``g_spine_deal[3].u_spine_deal/_696_/A2``, 332 ps against the 320 ps limit at SS in both modes. ``place3454`` (BUFx3) drives 153 um of M2 to M4 with about 40 vias to ``g_spine_deal[2]`` and ``[3]``: 178.6 ps at the driver, 332.0 ps at the far pin. ``revb_top.tcl`` routes every signal net again, so the route is not revision A's, and the stage repaired hold only. An OpenROAD session on that routed top read the pin at 225.2 ps on the global route's estimate and 218.1 ps on the placement estimate, so no margin on an estimate before routing would have caught it: the repair has to read the routed extraction.
+
+The stage now ends with a repair on the routed extraction (``make FLOW_VARIANT=revb revb-dcmp``, second part):
+
+* ``revb_extract.tcl`` extracts ``6_1_revb.odb`` (the output of ``revb_top.tcl``) with the rules of the flow's final step. It reads the pin at 332.0 ps, as sign-off does.
+* ``revb_eco.tcl`` repairs only the nets with an input over 90% of the limit (288 ps): five nets, the four of ``g_spine_deal[3]`` at 291.7 to 332.0 ps and ``u_spine_collect/_1051_/B`` at 290.9 ps. All other nets are held (dont-touch), and the repair (``repair_design``, 25% slew margin, as in revision A's ECO) added 5 buffers and resized no cell, so every cell of revision A's top keeps its place for sign-off's ``frozen``. The top is then routed again as ``revb_top.tcl`` routes it, and the result is extracted once more for the session's last summary.
+
+Three runs on the build of commit d3b6238 led there:
+
+* Routing only the 10 changed nets and keeping every other wire: the router's first iteration reached 283,867 violations a fifth of the way through and 587,367 at 60%; stopped. A second try without the full global route before the repair gave the same 283,867 at 20%; stopped.
+* Every signal net routed again, with the extraction made in the same session: the first iteration ended at 65,946 violations (``revb_top.tcl``'s ended at 20,530) and the connectivity check then found 49 clock nets broken (DRT-0206). Placing the fill first and routing globally before the wires were removed, as ``revb_top.tcl`` does, gave the same count at 90% of the first iteration; stopped.
+* The extraction in a session of its own (``revb_extract.tcl``): the first iteration tracks ``revb_top.tcl``'s (3,321 against 3,235 violations at 20%). So the in-session extraction was what broke the route, though which part of it was not traced.
+
+RESULT_PLACEHOLDER

@@ -16,28 +16,29 @@ Main holds release 1.1's power and area recovery (storage clock gating of the be
 - hand-off constraints written as plain SDC, each port budget with its reference pin (`doc/integration.rst`)
 - the interface specification's statements on resets, counters, events and ports made exact
 
-The figures below come from one build (README figures from commit d3b6238) of both revisions on a fresh clone of commit d3b6238 with an empty build folder, run as the phases of `make signoff SIGNOFF_RECORD=--record` (`runs/make-signoff.rst`, Reset crossings and scan enable: clean build of commit d3b6238). Every figure that rests on the compressors' SRAMs, the compressor's and the engine's timing and power, is an estimate, since the kit gives `fakeram_256x128` a typical view only (derated by 10%).
+and, from commit 3c737f9 to 78bca21, a transition repair of revision B's top on its routed extraction (`flow/scripts/revb_extract.tcl`, `flow/scripts/revb_eco.tcl`; `runs/revb-top.rst`, Transition repair).
+
+The figures below come from one build (README figures from commits d3b6238 and 78bca21) of both revisions on a fresh clone of commit d3b6238 with an empty build folder, run as the phases of `make signoff SIGNOFF_RECORD=--record` (`runs/make-signoff.rst`, Reset crossings and scan enable: clean build of commit d3b6238). The same clone then moved to commit 78bca21: revision B's top stage reported up to date, and only its transition repair, its final steps, its sign-off run, revision B's project checks and both revisions' late checks and hand-off folders ran (`runs/make-signoff.rst`, Revision B's transition repair). Every figure that rests on the compressors' SRAMs, the compressor's and the engine's timing and power, is an estimate, since the kit gives `fakeram_256x128` a typical view only (derated by 10%).
 
 | Level | Verdict (`--record`) | Setup, hold | Power at TT (estimate) |
 |---|---|---|---|
-| `dcmp_compressor` | **SIGNOFF PASS**, 28 checks | +21.1 ps, +11.1 ps (estimate) | 39.80 mW |
-| `dcmp_stream` | **SIGNOFF PASS**, 27 checks | +31.8 ps, +2.0 ps | 7.96 mW |
-| `dcmp` | **SIGNOFF FAIL**: 28 passed, `exceptions` failed (listed as a fault of the command, below) | +27.6 ps, +2.2 ps (estimate) | 178.61 mW |
-| `dcmp_compressor_revb` | **SIGNOFF PASS**, 29 checks | +17.1 ps, +10.2 ps (estimate) | 39.84 mW |
-| `dcmp_revb` | **SIGNOFF FAIL**: 28 passed, `electrical` and `exceptions` failed | +33.1 ps, +1.1 ps (estimate) | 178.87 mW |
+| `dcmp_compressor` (d3b6238) | **SIGNOFF PASS**, 28 checks | +21.1 ps, +11.1 ps (estimate) | 39.80 mW |
+| `dcmp_stream` (d3b6238) | **SIGNOFF PASS**, 27 checks | +31.8 ps, +2.0 ps | 7.96 mW |
+| `dcmp` (d3b6238) | **SIGNOFF FAIL**: 28 passed, `exceptions` failed (listed as a fault of the command, below) | +27.6 ps, +2.2 ps (estimate) | 178.61 mW |
+| `dcmp_compressor_revb` (d3b6238) | **SIGNOFF PASS**, 29 checks | +17.1 ps, +10.2 ps (estimate) | 39.84 mW |
+| `dcmp_revb` (78bca21) | @@REVB_VERDICT@@ | @@REVB_SLACK@@ (estimate) | @@REVB_POWER@@ |
 
 The design is not signed off. Open items:
 
-- Both tops fail sign-off's `exceptions` check, which reports that the two `scan_en` bounds of the shift SDC match no path. On revision A's routed top they set the required time of 86 endpoints from clk to pclk and 4,666 from pclk to clk, and without them those paths read -4,425 ps against the 1 ns crossing bound. This is listed in `signoff/pending` as a fault of the command, and `make check-scan-en-bounds` stands in (PASS on revision A; `make check-scan-en-bounds-bad` fails on the SDC without the bounds). Revision B's top was not run through it.
-- Revision B's top fails `electrical` on one pin, `g_spine_deal[3].u_spine_deal/_696_/A2` at 332 ps against the 320 ps slew limit at SS. Its top stage repairs no slew and no ECO has been run for it (listed).
-- `make check-utilization`: the stream partition is placed at 43.3% against the plan's 54% (listed).
-- Not run on this build: revision A's late checks (flat timing, engine and partition Liberty, IR split, pins, recovery goals; cut off), every project check of revision B, and `make handoff`, so the new hand-off SDC writer has run only by hand on revision A's compressor. The database checks of revision A passed except utilization (`runs/make-signoff.rst`).
+- Both tops fail sign-off's `exceptions` check, which reports that the two `scan_en` bounds of the shift SDC match no path. On revision A's routed top they set the required time of 86 endpoints from clk to pclk and 4,666 from pclk to clk, and without them those paths read -4,425 ps against the 1 ns crossing bound. This is listed in `signoff/pending` as a fault of the command, and `make check-scan-en-bounds` stands in (@@BOUNDS@@; `make check-scan-en-bounds-bad` fails on the SDC without the bounds). Run again with signoff 1.6d on revision A's top (`signoff run signoff/dcmp.toml --only exceptions`), the check gave the same finding.
+@@ELECTRICAL@@- `make check-utilization`: the stream partition is placed at 43.3% against the plan's 54% (listed).
+@@CHECKS@@
 - The rst_n sweep of `+test=sweep_event` accepts either outcome for a fall in the about 10 clk cycles between the edge that sets IRQ_STATUS and irq rising (`runs/function.rst`).
-- The top ECO's session reads its own setup at -81.8 ps after its edits on a flow-only path that was not traced, and kept only 2 near-critical nets' wires; sign-off reads +27.6 ps.
+- The top ECO's session reads its own setup at -81.8 ps after its edits. The endpoint is `u_compressor_3/scan_en`: the flow SDC gives scan enable's clk tree the whole 1 ns period, which the tree to the compressor's scan flops exceeds, while sign-off times it at its 4.0 ns budget on the 10 ns shift clock and passes. The ECO's setup repair spent 72 resizes on it, and kept only 2 near-critical nets' wires; sign-off reads +27.6 ps. Left as it is.
 - `doc/integration.rst`'s figures that follow the tops are still release 1.0's, as before.
 - The release 1.0 open items below stand, except that the top's M9 straps are cut back to the die.
 
-CI (`.ci/run`) on a clean clone of commit d3b6238 with an empty HOME: `ci: 5 passed, 0 failed` in 25 minutes at `nice` 19 beside the build.
+CI (`.ci/run`) on a clean clone of commit 7bcdf06 with an empty HOME: `ci: 5 passed, 0 failed` in 35 minutes at `nice` 19 beside the build. Commits after it change revision B's repair scripts, records and documents, which CI does not run.
 
 ### Release 1.0 figures
 
@@ -112,7 +113,7 @@ The test command, which CI runs from `.ci/run` on a clean checkout:
 
 It runs the model's tests and checks that the testbench vectors regenerate unchanged, runs `signoff run --only lock,design,bench,coverage,mutants` at each level, takes the compressor through placement with a check for unconstrained endpoints, constraints that match nothing, illegal macros and unconnected supplies, runs `signoff run --early` at every level of both revisions (revision B's compressor floorplanned for it from revision A's placement), and holds the placed compressor to the floorplan and scan targets (`scripts/check_floorplan.tcl`). It took 25 minutes on this machine for a clean clone of commit 57386ba with an empty HOME and the Debian Verilator first on PATH, 21 minutes for a clean clone of commit e77bc39 with an empty HOME, beside other runs, at most 12 threads at a time, 36 minutes for a clean clone of commit 9ce18bc (with revision B's early checks) with an empty HOME, beside a clean `make signoff` and other runs, 49 minutes for a clean clone of commit 3c203b4 with an empty HOME at `nice` 19 beside the release's `make signoff`, 45 and 42 minutes for clean clones of commits 8a3ea4f and cb926b4 (release 1.1 work) with an empty HOME at `nice` 19 beside the working build, and 27 minutes for a clean clone of commit 328c935 with an empty HOME and nothing else running (`ci: 5 passed, 0 failed` each time).
 
-Other targets, for `dcmp_compressor`, `dcmp_stream` and `dcmp`: `make place-<level>`, `cts-<level>`, `grt-<level>`, `route-<level>` and `final-<level>` (GDS), `make eco-dcmp` for the top's ECO on its routed database (its final database and GDS), `make views-<level>` for a partition's abstract and timing views, `make image-<level>` and `image-final-<level>` for layout pictures, `make views-dcmp` for the engine's abstract and timing views, `make handoff-views-<partition>` for a partition's hand-off timing views, `make handoff` for every level's deliverables under `build/handoff/` (revision B's under `build/handoff/revb/`), `make pin-table` for the pin position table, and `make sizes` for the cell counts by unit. The top's stages need the partitions' views and build them first. Results go to `build/flow/<level>/`. A stage is redone when the content of its inputs changes. With `FLOW_VARIANT=revb` the same targets build revision B: the compressor from revision A's placed database (`make FLOW_VARIANT=revb views-dcmp_compressor`) and the top from revision A's routed top (`make FLOW_VARIANT=revb revb-dcmp`), each building what it needs of revision A first. `make FLOW_VARIANT=revb bumps` writes revision B's feed points.
+Other targets, for `dcmp_compressor`, `dcmp_stream` and `dcmp`: `make place-<level>`, `cts-<level>`, `grt-<level>`, `route-<level>` and `final-<level>` (GDS), `make eco-dcmp` for the top's ECO on its routed database (its final database and GDS), `make views-<level>` for a partition's abstract and timing views, `make image-<level>` and `image-final-<level>` for layout pictures, `make views-dcmp` for the engine's abstract and timing views, `make handoff-views-<partition>` for a partition's hand-off timing views, `make handoff` for every level's deliverables under `build/handoff/` (revision B's under `build/handoff/revb/`), `make pin-table` for the pin position table, and `make sizes` for the cell counts by unit. The top's stages need the partitions' views and build them first. Results go to `build/flow/<level>/`. A stage is redone when the content of its inputs changes. With `FLOW_VARIANT=revb` the same targets build revision B: the compressor from revision A's placed database (`make FLOW_VARIANT=revb views-dcmp_compressor`) and the top from revision A's routed top with a transition repair on its routed extraction (`make FLOW_VARIANT=revb revb-dcmp`), each building what it needs of revision A first. `make FLOW_VARIANT=revb bumps` writes revision B's feed points.
 
 `make signoff` builds both revisions to GDS, runs `signoff run` in full on every level of both (`signoff/dcmp_compressor_revb.toml` and `signoff/dcmp_revb.toml` for revision B), and runs the project's own checks (`checks/`) for each revision, revision B's under `build/checks/revb/`: scan shift through every chain, a four-state reset simulation, flat timing and transitions across the levels, row utilization, SLVT share, channel widths, clock insertion delay and boundary skew, IR drop split, pin positions, the engine's and the partitions' hand-off Liberty against flat timing, the proofs that four mutant survivors change no output, that no shape of any level's GDS lies past its die (`check-outline`), and release 1.1's goals that sign-off does not measure: the engine's power outside its partitions and each level's hold-fixing cells (`check-recovery-goals`, from `scripts/recovery_figures.py`; `make recovery-figures` prints each level's power and hold-fixing cells by class). `make check-<name>-bad` shows each of those checks failing on a doctored input. Revision A's partitions and revision B's compressor are built side by side and the tops beside the partitions' sign-off runs, and revision B's top is built and signed off beside revision A's top-level sign-off run; `make signoff` then writes the hand-off folders of both revisions. On a clean checkout both revisions took 6 hours 0 minutes on this machine (revision A alone 3 hours 44 minutes, in an earlier run). Each level has its own pinned thread count (`FLOW_CORES_<level>`), the same in both revisions, so that a rebuild runs as that one did.
 
