@@ -5,7 +5,8 @@
 # 332 ps at SS against the limit of 320 ps on the routed extraction, where
 # the global route's estimate read 225 ps. No margin on that estimate would
 # have caught it, so transition and load are repaired here on the routed
-# extraction (revb_extract.tcl), and the top is routed again. It reads
+# extraction (revb_extract.tcl), and only the nets that the repair changes
+# are routed again. It reads
 # 6_1_revb.odb, which revb_top.tcl wrote, and writes 6_1_fill.odb, from
 # which the flow's final report and GDS steps continue.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -74,6 +75,7 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 remove_fillers
+global_route -start_incremental
 est::set_parasitics_src placement
 repair_design -slew_margin 25 -cap_margin 10 -max_wire_length 250 -verbose
 dcmp_revb_eco_summary repaired
@@ -104,40 +106,39 @@ detailed_placement
 foreach inst $unchanged {
   $inst setPlacementStatus PLACED
 }
-filler_placement $::env(FILL_CELLS)
 check_placement -verbose
-utl::info FLW 1032 "revb_eco: [llength $changed] cells added or resized"
+set rerouted {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND} } {
+      lappend rerouted [$iterm getNet]
+    }
+  }
+}
+set rerouted [lsort -unique $rerouted]
+utl::info FLW 1032 "revb_eco: [llength $changed] cells added or resized, [llength $rerouted] nets to route again"
 
 # ROUTING
-# An incremental route that kept every other net's wires and routed only
-# the 10 nets of the 5 buffers that the repair added in the build of commit
-# d3b6238 reached 283,867 violations a fifth of the way through its first
-# iteration, so every signal net is routed again on a new global route, in
-# the order of revb_top.tcl, whose route of the whole top converged: the
-# fillers are placed and the top is routed globally before the signal wires
-# are removed, and the clock nets keep their wires. Run with the fillers
-# left out and the wires removed before the global route, the first
-# iteration ended at 65,946 violations with 49 clock nets broken (DRT-0206).
-global_route -congestion_report_file $::env(REPORTS_DIR)/6_revb_eco_congestion.rpt -verbose
-foreach net [$block getNets] {
-  if { [$net getSigType] ni {POWER GROUND CLOCK} && [$net getWire] != "NULL" } {
+# Only the changed nets lose their wires; every other wire stays with its
+# patches. An extraction writes the wires again without their patches, so
+# no extraction may run in this session before the database is written:
+# four runs of the build of commit d3b6238 that extracted here first saw
+# every dropped patch as a violation (283,867 a fifth of the way through
+# the first iteration when only the changed nets were routed again, and 49
+# clock nets broken when every signal net was), and a run that extracted
+# after routing wrote a database without patches, which sign-off's
+# routing check failed on 15,014 minimum areas on M2 alone.
+foreach net $rerouted {
+  if { [$net getWire] != "NULL" } {
     odb::dbWire_destroy [$net getWire]
   }
 }
+global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/6_revb_eco_drc.rpt -droute_end_iter 64 -verbose 1
+filler_placement $::env(FILL_CELLS)
 check_placement
 if { ![design_is_routed] } {
   utl::error FLW 1033 "revb_eco: the design has unrouted nets"
 }
 
-# The routed result is extracted, as the final step will, for the
-# session's last summary.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/6_1_fill.spef
-write_spef $spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
-}
-dcmp_revb_eco_summary routed
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
