@@ -477,6 +477,14 @@ A CI rehearsal of commit d3b6238 on a clean clone with an empty HOME at ``nice``
 Revision B's transition repair: commit 78bca21 on the clone of commit d3b6238
 -----------------------------------------------------------------------------
 
-The clone of the section above moved to commit 78bca21 at 07:17 UTC on 2026-12-29. Its changes after commit d3b6238 touch revision B's top stage (``Makefile``: ``revb_top.tcl`` now writes ``6_1_revb.odb``, and ``revb_extract.tcl`` and ``revb_eco.tcl`` follow it), the check and records of commit 3f20f6d, and no other stage's input. ``make FLOW_VARIANT=revb revb-dcmp`` reported revision B's top stage up to date (its content hash equal to the stamp of the d3b6238 build; ``6_1_revb.odb`` is a copy of that build's ``6_1_fill.odb``, the file that the stage now writes under the new name) and ran the extraction, the repair, the route and the final steps (@@ECO_TIMES@@). The steps that followed ran as ``make signoff``'s recipe runs them for revision B: ``make signoff-dcmp_revb SIGNOFF_RECORD=--record`` beside ``make FLOW_VARIANT=revb project-checks-db``, then ``project-checks-late`` and ``handoff`` of revision B. Revision A's late checks and ``make handoff`` ran on the same clone at commit 3f20f6d, whose changes after d3b6238 touch no stage input, before revision B's repair.
+The clone of the section above moved to commit 78bca21 at 07:15 UTC on 2026-12-29. Its changes after commit d3b6238 touch revision B's top stage (``Makefile``: ``revb_top.tcl`` now writes ``6_1_revb.odb``, and ``revb_extract.tcl`` and ``revb_eco.tcl`` follow it), the check and records of commit 3f20f6d, and no other stage's input. ``make FLOW_VARIANT=revb revb-dcmp`` reported revision B's top stage up to date (its content hash equal to the stamp of the d3b6238 build; ``6_1_revb.odb`` is a copy of that build's ``6_1_fill.odb``, the file that the stage now writes under the new name) and ran the extraction, the repair, the route and the final steps (07:15 to 08:36, 80 minutes). The steps that followed ran as ``make signoff``'s recipe runs them for revision B: ``make signoff-dcmp_revb SIGNOFF_RECORD=--record`` beside ``make FLOW_VARIANT=revb project-checks-db``, then ``project-checks-late`` and ``handoff`` of revision B. Revision A's late checks and ``make handoff`` ran on the same clone from 04:58, at commit 3f20f6d (the clone moved to commit 3c737f9, which changes revision B's stage only, while ``make handoff`` ran), before revision B's repair. Revision B's sign-off run was started once at commit 78bca21 and stopped after three minutes, when ``electrical`` failed only on the pending row of the old miss; it ran again in full at commit 363b919, which removes that row.
 
-@@RESULTS@@
+Revision A, late checks (``make FLOW_VARIANT=base project-checks-late``, exit status 0): ``check-ir-split`` PASS (worst total 2.664% against 3%), ``check-pins`` PASS (2,488 ports on kept edges unchanged in 7 comparisons, against revision B's top of the d3b6238 build, whose pins the repair does not move), ``check-flat-timing`` PASS (setup +39.1 ps, hold +4.0 ps, compressor paths at least 18.8 ps), ``check-engine-lib`` PASS (4.5 ps against 10 ps), ``check-partition-libs`` PASS (compressor 2.7 ps, stream partition 3.6 ps), ``check-recovery-goals`` PASS.
+
+Revision A, ``make handoff`` (exit status 0): every level's folder under ``build/handoff/``, with the constraints of both modes written by ``flow/scripts/write_handoff_sdc.tcl``. Each written SDC holds no ``source`` line, no helper call and no Tcl global, and carries ``-reference_pin`` on every port budget (the top's functional SDC 832 of them). In two OpenROAD sessions on revision A's routed top with sign-off's SS extraction, one reading ``constraints/dcmp_func.sdc`` with sign-off's SDC helper and ``clock_tree_built`` set and one reading the written ``dcmp_func.sdc`` with ``read_sdc`` alone, the worst setup and hold slack of each of the 768 port and direction pairs agree within 0.3 ps, and the worst setup slack is +27.6 ps in both, as at sign-off.
+
+Revision A's ``exceptions`` check run again with signoff 1.6d (``signoff run signoff/dcmp.toml --only exceptions`` into a folder of its own): the same finding, 2 of 17 exceptions match no path (``dcmp_shift.sdc`` lines 102 and 104), now shown against its pending row.
+
+Revision B's transition repair (``build/flow/dcmp/logs/asap7/dcmp/revb/6_revb_eco.log``): at the start, on the routed extraction with the flow SDC, setup +10.5 ps, hold +7.2 ps, 1 slew violation; five nets over 288 ps repaired with 5 buffers and no resized cell; after the route (26,694, 1,090, 740, 36, 7, 7 and 0 violations after successive iterations) and a new extraction, setup +7.3 ps, hold +7.1 ps, 0 slew and 0 capacitance violations.
+
+@@RESULTS_B@@

@@ -5,8 +5,7 @@
 # 332 ps at SS against the limit of 320 ps on the routed extraction, where
 # the global route's estimate read 225 ps. No margin on that estimate would
 # have caught it, so transition and load are repaired here on the routed
-# extraction (revb_extract.tcl), and only the nets that the repair changes
-# are routed again. It reads
+# extraction (revb_extract.tcl), and the top is routed again. It reads
 # 6_1_revb.odb, which revb_top.tcl wrote, and writes 6_1_fill.odb, from
 # which the flow's final report and GDS steps continue.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -75,7 +74,6 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 remove_fillers
-global_route -start_incremental
 est::set_parasitics_src placement
 repair_design -slew_margin 25 -cap_margin 10 -max_wire_length 250 -verbose
 dcmp_revb_eco_summary repaired
@@ -106,36 +104,32 @@ detailed_placement
 foreach inst $unchanged {
   $inst setPlacementStatus PLACED
 }
+filler_placement $::env(FILL_CELLS)
 check_placement -verbose
-set rerouted {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    if { [$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND} } {
-      lappend rerouted [$iterm getNet]
-    }
-  }
-}
-set rerouted [lsort -unique $rerouted]
-utl::info FLW 1032 "revb_eco: [llength $changed] cells added or resized, [llength $rerouted] nets to route again"
+utl::info FLW 1032 "revb_eco: [llength $changed] cells added or resized"
 
 # ROUTING
-# Only the changed nets lose their wires; every other wire stays with its
-# patches. An extraction writes the wires again without their patches, so
-# no extraction may run in this session before the database is written:
-# four runs of the build of commit d3b6238 that extracted here first saw
-# every dropped patch as a violation (283,867 a fifth of the way through
-# the first iteration when only the changed nets were routed again, and 49
-# clock nets broken when every signal net was), and a run that extracted
-# after routing wrote a database without patches, which sign-off's
-# routing check failed on 15,014 minimum areas on M2 alone.
-foreach net $rerouted {
-  if { [$net getWire] != "NULL" } {
+# Every signal net is routed again on a new global route, in the order of
+# revb_top.tcl: the fillers are placed and the top is routed globally before
+# the signal wires are removed, and the clock nets keep their wires. An
+# extraction writes the wires again without their patches, so none may run
+# in this session before the database is written. Four runs of the build of
+# commit d3b6238 that extracted here first saw every dropped patch as a
+# violation: 283,867 a fifth of the way through the first iteration when
+# only the changed nets were routed again, and 49 clock nets broken when
+# every signal net was. A run that extracted after routing wrote a database
+# without patches, and sign-off's routing check failed on 15,014 minimum
+# areas on M2 alone. Routing only the changed nets on the patched wires
+# stopped in its first iteration on a pin of an untouched net,
+# u_spine_collect/lane_data_q[3][85]$_DFF_P_/SE (DRT-1231: no access
+# point), as in revb_top.tcl's own attempt.
+global_route -congestion_report_file $::env(REPORTS_DIR)/6_revb_eco_congestion.rpt -verbose
+foreach net [$block getNets] {
+  if { [$net getSigType] ni {POWER GROUND CLOCK} && [$net getWire] != "NULL" } {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/6_revb_eco_drc.rpt -droute_end_iter 64 -verbose 1
-filler_placement $::env(FILL_CELLS)
 check_placement
 if { ![design_is_routed] } {
   utl::error FLW 1033 "revb_eco: the design has unrouted nets"

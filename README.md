@@ -30,9 +30,10 @@ The figures below come from one build (README figures from commits d3b6238 and 7
 
 The design is not signed off. Open items:
 
-- Both tops fail sign-off's `exceptions` check, which reports that the two `scan_en` bounds of the shift SDC match no path. On revision A's routed top they set the required time of 86 endpoints from clk to pclk and 4,666 from pclk to clk, and without them those paths read -4,425 ps against the 1 ns crossing bound. This is listed in `signoff/pending` as a fault of the command, and `make check-scan-en-bounds` stands in (@@BOUNDS@@; `make check-scan-en-bounds-bad` fails on the SDC without the bounds). Run again with signoff 1.6d on revision A's top (`signoff run signoff/dcmp.toml --only exceptions`), the check gave the same finding.
-@@ELECTRICAL@@- `make check-utilization`: the stream partition is placed at 43.3% against the plan's 54% (listed).
-@@CHECKS@@
+- Both tops fail sign-off's `exceptions` check, which reports that the two `scan_en` bounds of the shift SDC match no path. On revision A's routed top they set the required time of 86 endpoints from clk to pclk and 4,666 from pclk to clk, and without them those paths read -4,425 ps against the 1 ns crossing bound. This is listed in `signoff/pending` as a fault of the command, and `make check-scan-en-bounds` stands in (PASS on both revisions: revision B's top from 86 endpoints at +4,565.5 ps and 4,666 at +5,051.1 ps; `make check-scan-en-bounds-bad` fails on the SDC without the bounds). Run again with signoff 1.6d on revision A's top (`signoff run signoff/dcmp.toml --only exceptions`), the check gave the same finding.
+- `make check-utilization`: the stream partition is placed at 43.3% against the plan's 54% (listed).
+- `make FLOW_VARIANT=revb check-clock-insertion`: u_compressor_3 of revision B's top stands +31.9 ps against the top's registers at FF, over the 30 ps bound (+31.3 ps before the transition repair, so the repair did not cause it). Its clock branch takes 102 ps at FF from `wire4453` to the output of `u_compressor_3_clock_delay_14461`, mostly wire delay, which one set of RC rules keeps at both corners while the cells' delays shrink. Revision A passes (23.9 ps). Listed, not repaired.
+- Project checks on this build: revision A's all pass but `check-utilization`; revision B's database checks @@CHECKS_B@@; revision B's late checks @@LATE_B@@; `make handoff` of revision A passed (exit status 0) and revision B's @@HANDOFF_B@@. The hand-off SDC of revision A's top, read with `read_sdc` alone, gives every port path within 0.3 ps of the source SDC read with sign-off's helper at SS (`runs/make-signoff.rst`).
 - The rst_n sweep of `+test=sweep_event` accepts either outcome for a fall in the about 10 clk cycles between the edge that sets IRQ_STATUS and irq rising (`runs/function.rst`).
 - The top ECO's session reads its own setup at -81.8 ps after its edits. The endpoint is `u_compressor_3/scan_en`: the flow SDC gives scan enable's clk tree the whole 1 ns period, which the tree to the compressor's scan flops exceeds, while sign-off times it at its 4.0 ns budget on the 10 ns shift clock and passes. The ECO's setup repair spent 72 resizes on it, and kept only 2 near-critical nets' wires; sign-off reads +27.6 ps. Left as it is.
 - `doc/integration.rst`'s figures that follow the tops are still release 1.0's, as before.
