@@ -65,6 +65,37 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# A clock net whose sink reads over 150 ps on the extraction is routed
+# again on M6 and M7. On revision B's routed top, whose clock wires are
+# those of the build of commit d3b6238, only net4447 did (187.8 ps at SS;
+# the next clock sink read 113.0 ps): 150 um, mostly on M3 and M4, from
+# wire4453 to u_compressor_3_clock_delay_14461, the one delay buffer that
+# revision A's ECO left on u_compressor_3's branch. Its wire took 60 ps at
+# FF, and u_compressor_3's registers stood +31.9 ps against the top's at
+# FF, over the project's 30 ps bound. Its cells, places and sinks stay as
+# they are, as sign-off's frozen clock tree requires.
+set clock_slew_bound 150
+set clock_nets {}
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "CLOCK" } {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if { [[$iterm getMTerm] getIoType] ne "INPUT" } {
+      continue
+    }
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set slew [expr { max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) }]
+    if { $slew > $clock_slew_bound } {
+      lappend clock_nets $net
+      utl::info FLW 1036 [format "revb_eco: clock net %s routed again on M6 and M7, %s %.1f ps" \
+        [$net getName] [get_full_name $pin] $slew]
+      break
+    }
+  }
+}
+
 foreach net [$block getNets] {
   $net setDoNotTouch [expr { ![dict exists $targets [$net getName]] }]
 }
@@ -111,7 +142,7 @@ utl::info FLW 1032 "revb_eco: [llength $changed] cells added or resized"
 # ROUTING
 # Every signal net is routed again on a new global route, in the order of
 # revb_top.tcl: the fillers are placed and the top is routed globally before
-# the signal wires are removed, and the clock nets keep their wires. An
+# the signal wires are removed, and the other clock nets keep their wires. An
 # extraction writes the wires again without their patches, so none may run
 # in this session before the database is written. Four runs of the build of
 # commit d3b6238 that extracted here first saw every dropped patch as a
@@ -123,6 +154,15 @@ utl::info FLW 1032 "revb_eco: [llength $changed] cells added or resized"
 # stopped in its first iteration on a pin of an untouched net,
 # u_spine_collect/lane_data_q[3][85]$_DFF_P_/SE (DRT-1231: no access
 # point), as in revb_top.tcl's own attempt.
+# The global route routes only nets without guides: the repair's new nets
+# and the clock nets above, whose guides and wires are removed here.
+foreach net $clock_nets {
+  $net clearGuides
+  if { [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M6-M7
 global_route -congestion_report_file $::env(REPORTS_DIR)/6_revb_eco_congestion.rpt -verbose
 foreach net [$block getNets] {
   if { [$net getSigType] ni {POWER GROUND CLOCK} && [$net getWire] != "NULL" } {
