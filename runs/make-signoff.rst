@@ -474,10 +474,10 @@ Project checks of revision A that had ended when the session's time ran out: ``c
 
 A CI rehearsal of commit d3b6238 on a clean clone with an empty HOME at ``nice`` 19 beside this build gave ``ci: 5 passed, 0 failed`` (21:20 to 21:45).
 
-Revision B's transition repair: commit 78bca21 on the clone of commit d3b6238
+Revision B's transition repair: commit 59d60ed on the clone of commit d3b6238
 -----------------------------------------------------------------------------
 
-The clone of the section above moved to commit 78bca21 at 07:15 UTC on 2026-12-29. Its changes after commit d3b6238 touch revision B's top stage (``Makefile``: ``revb_top.tcl`` now writes ``6_1_revb.odb``, and ``revb_extract.tcl`` and ``revb_eco.tcl`` follow it), the check and records of commit 3f20f6d, and no other stage's input. ``make FLOW_VARIANT=revb revb-dcmp`` reported revision B's top stage up to date (its content hash equal to the stamp of the d3b6238 build; ``6_1_revb.odb`` is a copy of that build's ``6_1_fill.odb``, the file that the stage now writes under the new name) and ran the extraction, the repair, the route and the final steps (07:15 to 08:36, 80 minutes). The steps that followed ran as ``make signoff``'s recipe runs them for revision B: ``make signoff-dcmp_revb SIGNOFF_RECORD=--record`` beside ``make FLOW_VARIANT=revb project-checks-db``, then ``project-checks-late`` and ``handoff`` of revision B. Revision A's late checks and ``make handoff`` ran on the same clone from 04:58, at commit 3f20f6d (the clone moved to commit 3c737f9, which changes revision B's stage only, while ``make handoff`` ran), before revision B's repair. Revision B's sign-off run was started once at commit 78bca21 and stopped after three minutes, when ``electrical`` failed only on the pending row of the old miss; it ran again in full at commit 363b919, which removes that row.
+The clone of the section above moved on from 04:58 UTC on 2026-12-29. Revision A's late checks and ``make handoff`` ran at commit 3f20f6d, whose changes after d3b6238 touch no stage input (the clone moved to commit 3c737f9, which changes revision B's stage only, while ``make handoff`` ran). Revision B's top stage was then split: ``revb_top.tcl`` writes ``6_1_revb.odb``, and ``revb_extract.tcl`` and ``revb_eco.tcl`` follow it (``runs/revb-top.rst``, Transition repair). At each later commit ``make FLOW_VARIANT=revb revb-dcmp`` reported ``revb_top.tcl``'s stage up to date (its content hash equal to the stamp of the d3b6238 build; ``6_1_revb.odb`` is a copy of that build's ``6_1_fill.odb``, the file that the stage now writes under the new name) and ran the repair and the final steps.
 
 Revision A, late checks (``make FLOW_VARIANT=base project-checks-late``, exit status 0): ``check-ir-split`` PASS (worst total 2.664% against 3%), ``check-pins`` PASS (2,488 ports on kept edges unchanged in 7 comparisons, against revision B's top of the d3b6238 build, whose pins the repair does not move), ``check-flat-timing`` PASS (setup +39.1 ps, hold +4.0 ps, compressor paths at least 18.8 ps), ``check-engine-lib`` PASS (4.5 ps against 10 ps), ``check-partition-libs`` PASS (compressor 2.7 ps, stream partition 3.6 ps), ``check-recovery-goals`` PASS.
 
@@ -485,6 +485,24 @@ Revision A, ``make handoff`` (exit status 0): every level's folder under ``build
 
 Revision A's ``exceptions`` check run again with signoff 1.6d (``signoff run signoff/dcmp.toml --only exceptions`` into a folder of its own): the same finding, 2 of 17 exceptions match no path (``dcmp_shift.sdc`` lines 102 and 104), now shown against its pending row.
 
-Revision B's transition repair (``build/flow/dcmp/logs/asap7/dcmp/revb/6_revb_eco.log``): at the start, on the routed extraction with the flow SDC, setup +10.5 ps, hold +7.2 ps, 1 slew violation; five nets over 288 ps repaired with 5 buffers and no resized cell; after the route (26,694, 1,090, 740, 36, 7, 7 and 0 violations after successive iterations) and a new extraction, setup +7.3 ps, hold +7.1 ps, 0 slew and 0 capacitance violations.
+The repair at commit 78bca21 (07:15 to 08:36) left a database without wire patches; its sign-off run was stopped after ``routing`` and ``lvs`` had failed on them (``runs/revb-top.rst``). The repair at commit 6444cec stopped on DRT-1231 in 6 minutes. The repair at commit 59d60ed ran from 09:12 to 10:25 (73 minutes): on the routed extraction with the flow SDC, setup +10.5 ps, hold +7.2 ps and 1 slew violation at the start; five nets over 288 ps repaired with 5 buffers and no resized cell; the router ended with 0 violations after seven iterations (26,694, 1,090, 740, 36, 7, 7 and 0). The session time ran out before anything else ran on it.
 
-@@RESULTS_B@@
+Revision B's top at commit 59d60ed, the runs of 14:43 to 16:08 UTC on 2026-12-29 (a new session; the clone and build were still in place), in the order of ``make signoff``'s recipe for revision B, with revision B's late checks started once the database checks had ended:
+
+* ``make signoff-dcmp_revb SIGNOFF_RECORD=--record`` reported every stage up to date and gave SIGNOFF OPEN: 29 checks passed, ``exceptions`` open on its pending row (the same two ``scan_en`` bounds, tried again with signoff 1.6d), ``antenna``, ``rebuilt``, ``faults`` and ``record`` not applicable. ``electrical`` passed 13 of 13 items. Setup +31.2 ps (``u_compressor_3/scan_out[1]`` to ``scan_out[13]``, func SS), hold +1.1 ps (``s_axis_tdata[26]`` to ``u_input_stage/capture_data[26]``, func FF), 178.87 mW at TT with the partitions; ``routing``, ``lvs``, ``drc``, ``ir`` and ``frozen`` passed. The run ended 52 minutes after its start, ``drc`` last.
+* ``make FLOW_VARIANT=revb project-checks-db`` (exit status 2): ``check-utilization`` FAIL (the stream partition, listed), ``check-clock-insertion`` FAIL (``u_compressor_3`` +31.9 ps against the top's registers at FF, bound 30 ps), and ``check-slvt``, ``check-channels``, ``check-scan-en-bounds`` (86 endpoints at +4,565.5 ps and 4,666 at +5,051.1 ps), ``check-scan-shift``, ``check-xprop``, ``check-mutant-proofs`` and ``check-outline`` PASS.
+* ``make FLOW_VARIANT=revb project-checks-late`` (exit status 2): ``check-flat-timing`` FAIL, one failure: hold into ``u_compressor_3`` +14.8 ps at FF (``g_spine_deal[3].u_spine_deal/lane_last`` to ``u_compressor_3/beat_last``) against the 15 ps margin at compressor boundaries, the late clock of the item above; setup +33.3 ps, hold +4.1 ps elsewhere. ``check-recovery-goals`` FAIL: 3,016 hold-fixing cells in revision B's top against at most 2,937, and 11.559 mW outside the partitions against at most 11.5 mW. ``check-pins``, ``check-engine-lib`` (4.7 ps) and ``check-partition-libs`` PASS. ``check-ir-split`` FAIL because it ran before the sign-off run had written its report (no total read): an error of this session's ordering of the runs, not a reading.
+* ``make FLOW_VARIANT=revb handoff`` and ``image-final-dcmp`` exit status 0.
+
+Revision B's clock net repair: commit 0be7ee0 on a copy of the build
+---------------------------------------------------------------------
+
+Commit 0be7ee0 changes ``flow/scripts/revb_eco.tcl`` only (``runs/revb-top.rst``, Clock net to ``u_compressor_3``). So that the build above stayed as it was while its sign-off run went on, a clone of commit 0be7ee0 took a copy of its build folder (hard links, and real copies of revision B's top folders); the partitions' sign-off folders were copied into it later, below. Every stage's content hash includes the clone's path, so each command ran in a mount namespace in which the copy stands at the build's own path. Runs of 15:03 to 19:14 UTC on 2026-12-29:
+
+* ``make FLOW_VARIANT=revb revb-dcmp`` (15:03 to 16:39, beside the sign-off run above): every stage up to date but the repair, which ran with its final steps, exit status 0.
+* ``make signoff-dcmp_revb SIGNOFF_RECORD=--record`` (16:50 to 17:53): SIGNOFF FAIL, ``power``, ``ir``, ``levels`` and ``goals`` failing because the copy had no sign-off folders of the partitions (``there is no file build/signoff/dcmp_compressor_revb/report.json``), an error of the copy; every other check as in the run below. Beside it, ``make FLOW_VARIANT=revb project-checks-db`` (exit status 2): ``check-utilization`` FAIL (listed), ``check-clock-insertion`` PASS (worst boundary skew 15.4 ps, ``u_compressor_3`` -7.8 ps at SS and +7.9 ps at FF), ``check-scan-en-bounds`` PASS (86 endpoints at +4,565.9 ps, 4,666 at +5,051.9 ps), and ``check-slvt``, ``check-channels``, ``check-scan-shift``, ``check-xprop``, ``check-mutant-proofs`` and ``check-outline`` PASS. The late checks that followed it were stopped, since they read the partitions' sign-off extraction.
+* With the partitions' sign-off folders copied in, ``make signoff-dcmp_revb SIGNOFF_RECORD=--record`` again (18:04 to 18:47): SIGNOFF OPEN, 29 checks passed, ``exceptions`` open on its pending row, ``antenna``, ``rebuilt``, ``faults`` and ``record`` not applicable; setup +53.1 ps, hold +1.9 ps, 178.87 mW at TT, IR drop 1.481% (VDD) and 1.860% (VSS). Summary ``runs/signoff/dcmp_revb.txt``, figures in ``runs/signoff.csv``.
+* ``make FLOW_VARIANT=revb project-checks-late`` (exit status 2): ``check-ir-split`` PASS (worst total 2.319%), ``check-pins`` PASS (2,488 ports in 7 comparisons), ``check-flat-timing`` PASS (setup +50.2 ps, hold +4.0 ps, compressor paths at least 22.1 ps), ``check-engine-lib`` and ``check-partition-libs`` PASS (at most 3.6 ps), ``check-recovery-goals`` FAIL (3,016 hold-fixing cells against at most 2,937, 11.556 mW outside the partitions against at most 11.5 mW; listed).
+* ``make FLOW_VARIANT=revb handoff`` and ``image-final-dcmp``: exit status 0 (``runs/images/dcmp_revb_final.png``).
+
+A CI rehearsal of commit 0be7ee0 on a clean clone with an empty HOME at ``nice`` 19 beside the second sign-off run gave ``ci: 5 passed, 0 failed`` (18:04 to 18:49).

@@ -1,7 +1,7 @@
 Revision B top
 ==============
 
-Revision B's top is revision A's routed top (the ECO variant's ``6_final.odb``) with revision B's compressors on a die 4.86 um shorter at the south, built by a scripted stage, ``make FLOW_VARIANT=revb revb-dcmp`` (``flow/scripts/revb_top.tcl``), and then repaired for transition on its routed extraction (``flow/scripts/revb_extract.tcl`` and ``flow/scripts/revb_eco.tcl``, section Transition repair below). The flow's final report and GDS steps continue from the repair's ``6_1_fill.odb``. The stream partition, the top's own cells and its clock tree keep revision A's places and wires, and every signal net is routed again.
+Revision B's top is revision A's routed top (the ECO variant's ``6_final.odb``) with revision B's compressors on a die 4.86 um shorter at the south, built by a scripted stage, ``make FLOW_VARIANT=revb revb-dcmp`` (``flow/scripts/revb_top.tcl``), and then repaired for transition on its routed extraction (``flow/scripts/revb_extract.tcl`` and ``flow/scripts/revb_eco.tcl``, section Transition repair below). The flow's final report and GDS steps continue from the repair's ``6_1_fill.odb``. The stream partition, the top's own cells and its clock tree keep revision A's places, the clock tree keeps revision A's wires but for one net that the repair routes again on M6 and M7, and every signal net is routed again.
 
 The stage
 ---------
@@ -93,13 +93,24 @@ The clean build of commit d3b6238 failed sign-off's ``electrical`` on revision B
 
 The stage now ends with a repair on the routed extraction (``make FLOW_VARIANT=revb revb-dcmp``, second part):
 
-* ``revb_extract.tcl`` extracts ``6_1_revb.odb`` (the output of ``revb_top.tcl``) with the rules of the flow's final step. It reads the pin at 332.0 ps, as sign-off does.
-* ``revb_eco.tcl`` repairs only the nets with an input over 90% of the limit (288 ps): five nets, the four of ``g_spine_deal[3]`` at 291.7 to 332.0 ps and ``u_spine_collect/_1051_/B`` at 290.9 ps. All other nets are held (dont-touch), and the repair (``repair_design``, 25% slew margin, as in revision A's ECO) added 5 buffers and resized no cell, so every cell of revision A's top keeps its place for sign-off's ``frozen``. The top is then routed again as ``revb_top.tcl`` routes it, and the result is extracted once more for the session's last summary.
+* ``revb_extract.tcl`` extracts ``6_1_revb.odb`` (the output of ``revb_top.tcl``) with the rules of the flow's final step, in a session whose database is not written. It reads the pin at 332.0 ps, as sign-off does.
+* ``revb_eco.tcl`` repairs only the nets with an input over 90% of the limit (288 ps): five nets, the four of ``g_spine_deal[3]`` at 291.7 to 332.0 ps and ``u_spine_collect/_1051_/B`` at 290.9 ps. All other nets are held (dont-touch), and the repair (``repair_design``, 25% slew margin, as in revision A's ECO) added 5 buffers and resized no cell, so every cell of revision A's top keeps its place for sign-off's ``frozen``. The same session routes again on M6 and M7 each clock net with a sink over 150 ps on the extraction (below). Every signal net is then routed again in the order of ``revb_top.tcl``, and the database is written with no extraction before it.
 
-Three runs on the build of commit d3b6238 led there:
+An extraction in OpenROAD writes every wire again without its patches (sign-off's ``routing`` check says as much: "extract_parasitics drops them, so write the database and the DEF before it"). That was the cause of the failures on the way, all on the build of commit d3b6238:
 
-* Routing only the 10 changed nets and keeping every other wire: the router's first iteration reached 283,867 violations a fifth of the way through and 587,367 at 60%; stopped. A second try without the full global route before the repair gave the same 283,867 at 20%; stopped.
-* Every signal net routed again, with the extraction made in the same session: the first iteration ended at 65,946 violations (``revb_top.tcl``'s ended at 20,530) and the connectivity check then found 49 clock nets broken (DRT-0206). Placing the fill first and routing globally before the wires were removed, as ``revb_top.tcl`` does, gave the same count at 90% of the first iteration; stopped.
-* The extraction in a session of its own (``revb_extract.tcl``): the first iteration tracks ``revb_top.tcl``'s (3,321 against 3,235 violations at 20%). So the in-session extraction was what broke the route, though which part of it was not traced.
+* Repair sessions that extracted before routing saw every dropped patch as a violation. Routing only the 10 changed nets reached 283,867 violations a fifth of the way through the first iteration (twice, with and without a full global route first); routing every signal net ended the first iteration at 65,946 violations (``revb_top.tcl``'s ended at 20,530) and broke 49 clock nets (DRT-0206), and again with the fill placed first. All stopped or failed.
+* With the extraction moved to its own session (commit 78bca21), the route tracked ``revb_top.tcl``'s (26,694, 1,090, 740, 36, 7, 7 and 0 violations after successive iterations) and the session's own extraction read 0 slew violations. That session extracted once more after routing, for its summary, before writing the database: sign-off then found no patch on any wire and failed ``routing`` (15,014 minimum areas on M2, and corner spacing on M2 to M6) and ``lvs`` (3 wires of the database missing from the GDS), while ``electrical`` passed. The run was stopped there.
+* Routing only the changed nets on the kept, patched wires stopped in the first iteration on a pin of an untouched net, ``u_spine_collect/lane_data_q[3][85]$_DFF_P_/SE`` (DRT-1231: no access point), as ``revb_top.tcl``'s own attempt once did.
 
-RESULT_PLACEHOLDER
+The repair of commit 59d60ed routed with 0 violations after seven iterations and passed sign-off's ``electrical`` (13 of 13 items; ``runs/make-signoff.rst``). Its project checks then found ``u_compressor_3``'s registers +31.9 ps against the top's at FF (``check-clock-insertion``, bound 30 ps; +31.3 ps before the repair, so the repair did not cause it) and the hold into ``u_compressor_3`` at +14.8 ps at FF against the 15 ps margin at compressor boundaries (``check-flat-timing``). Both are the same late clock.
+
+Clock net to ``u_compressor_3``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision A's ECO balanced each compressor by removing delay buffers from its clock branch, and left one, ``u_compressor_3_clock_delay_14461``, on ``u_compressor_3``'s. Its input net, ``net4447``, runs 150 um from ``wire4453`` (BUFx16f) mostly on M3 and M4. On sign-off's FF extraction the wire took 60.0 ps and the buffer's input read 181.6 ps of transition, so the buffer took 41.9 ps (the same BUFx2 stage takes 17.2 ps on ``u_compressor_1``'s branch): 104.6 ps from ``wire4453``'s output to the compressor's clock pin, against 79.4 ps from ``wire4452``'s output to ``u_compressor_0``'s through two such buffers. The wire's delay is the same at both corners while the cells' shrink at FF, so the branch was late at FF (+31.9 ps) and within bound at SS (+19.8 ps). Over all 665 clock nets of the top, ``net4447``'s sink read 187.8 ps at SS, the next 113.0 ps.
+
+Sign-off's ``frozen`` holds the clock tree's cells, places and sinks, so the fix is in the wire. In sessions on the routed top with the net's wire removed and only that net routed globally again, the global route's estimate from ``wire4453``'s output to the buffer's output was 92.5 ps at SS and 70.6 ps at FF on M2 to M7 (M4 to M7 gave the same route), and 70.8 and 50.5 ps on M6 and M7. ``revb_eco.tcl`` now removes the guides and the wire of each clock net with a sink over 150 ps on the extraction (only ``net4447``) and routes it globally on M6 and M7 (``set_routing_layers -clock``), and the detailed router routes it with the signal nets.
+
+The repair of commit 0be7ee0 (15:03 to 16:39 UTC on 2026-12-29, beside a sign-off run) reported ``net4447`` at 183.3 ps in its session, repaired the same five nets with 5 buffers, routed 6 nets globally and ended the detailed route with 0 violations after eight iterations (26,722, 1,114, 759, 22, 8, 4, 4 and 0). On the final extraction ``u_compressor_3``'s clock pin moved from 314.2 to 286.6 ps at SS and from 213.8 to 189.8 ps at FF, and its registers stand -7.8 ps (SS) and +7.9 ps (FF) against the top's; the worst boundary skew of the top is now +15.4 ps (``u_compressor_2`` at SS), and ``check-clock-insertion`` passes.
+
+Its sign-off run (``make signoff-dcmp_revb SIGNOFF_RECORD=--record``) gave SIGNOFF OPEN: 29 checks passed and ``exceptions`` open on its pending row, with ``frozen`` at 0 changes to the kept clock tree, placement, pins and pin order, ``electrical`` 13 of 13 items, ``routing``, ``lvs`` (0 shorts, 0 of 22,487 nets open) and ``drc`` passing, setup +53.1 ps at SS (+60.3 ps at the ports, where commit 59d60ed's top read +31.2 ps on ``u_compressor_3``'s ``scan_out[1]`` to ``scan_out[13]``), hold +1.9 ps at FF (an input port path of the input stage), IR drop 1.481% (VDD) and 1.860% (VSS), and 178.87 mW at TT. Flat timing passes (setup +50.2 ps, hold +4.0 ps, every compressor path at least 22.1 ps, where commit 59d60ed's top read 14.8 ps into ``u_compressor_3``). Its summary is ``runs/signoff/dcmp_revb.txt`` and its picture ``runs/images/dcmp_revb_final.png`` (``runs/make-signoff.rst``, Revision B's clock net repair).

@@ -506,3 +506,43 @@ One row for each run that decided something. WNS and TNS are setup at SS after t
      - 0 routing violations
      - 2,642 hold-fixing cells (3,330); boundary skew 20.1 ps
      - recovery-trials
+   * - revision B's top, transition repair on its routed extraction, commit 78bca21 (build of commit d3b6238)
+     - dcmp_revb
+     - GDS without wire patches (extracted before writing); sign-off stopped after ``routing`` and ``lvs`` failed
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 router violations; sign-off 15,014 minimum areas on M2
+     - 5 buffers added
+     - revb-top
+   * - revision B's top, repair routing only the changed nets, commit 6444cec
+     - dcmp_revb
+     - stopped in the first detailed route iteration (DRT-1231)
+     - not run
+     - not run
+     - not run
+     - not read
+     - not run
+     - 5 buffers added
+     - revb-top
+   * - revision B's top, transition repair, commit 59d60ed
+     - dcmp_revb
+     - GDS, sign-off with --record: OPEN (``exceptions`` only, pending)
+     - +31.2
+     - 0
+     - +1.1
+     - 0
+     - 0 routing violations
+     - boundary skew 31.9 ps at FF (bound 30 ps); flat hold into ``u_compressor_3`` 14.8 ps (margin 15 ps)
+     - make-signoff
+   * - revision B's top, transition repair and ``net4447`` on M6 and M7, commit 0be7ee0
+     - dcmp_revb
+     - GDS, sign-off with --record: OPEN (``exceptions`` only, pending)
+     - +53.1
+     - 0
+     - +1.9
+     - 0
+     - 0 routing violations
+     - boundary skew 15.4 ps
+     - make-signoff

@@ -44,19 +44,19 @@ dcmp_compressor_revb,timed_endpoints,19218
 dcmp_compressor_revb,wire_length_um,145731
 dcmp_revb,bench_cycles_per_block,256
 dcmp_revb,bench_lane_cycles_per_block,1024
-dcmp_revb,cell_area_um2,3264.94
+dcmp_revb,cell_area_um2,3266.34
 dcmp_revb,core_area_um2,87610.3
 dcmp_revb,die_area_um2,87610.3
 dcmp_revb,excepted_endpoints,9946
 dcmp_revb,exceptions,17
-dcmp_revb,hold_slack_ns,0.001073
+dcmp_revb,hold_slack_ns,0.001892
 dcmp_revb,max_delays_ns,11
 dcmp_revb,period_ns,1
-dcmp_revb,power_mw,178.87
-dcmp_revb,setup_slack_ns,0.033147
+dcmp_revb,power_mw,178.872
+dcmp_revb,setup_slack_ns,0.053088
 dcmp_revb,synth_cells,16548
 dcmp_revb,timed_endpoints,25892
-dcmp_revb,wire_length_um,294523
+dcmp_revb,wire_length_um,294524
 dcmp_stream,bench_cycles_per_block,256
 dcmp_stream,bench_lane_cycles_per_block,1024
 dcmp_stream,cell_area_um2,3434.81

@@ -16,9 +16,9 @@ Main holds release 1.1's power and area recovery (storage clock gating of the be
 - hand-off constraints written as plain SDC, each port budget with its reference pin (`doc/integration.rst`)
 - the interface specification's statements on resets, counters, events and ports made exact
 
-and, from commit 3c737f9 to 78bca21, a transition repair of revision B's top on its routed extraction (`flow/scripts/revb_extract.tcl`, `flow/scripts/revb_eco.tcl`; `runs/revb-top.rst`, Transition repair).
+and, from commits 3c737f9 to 0be7ee0, a repair of revision B's top on its routed extraction (`flow/scripts/revb_extract.tcl`, `flow/scripts/revb_eco.tcl`; `runs/revb-top.rst`, Transition repair): the nets with an input over 90% of the transition limit are buffered, and the one clock net of the top with a sink over 150 ps, the long wire to `u_compressor_3`'s clock delay buffer, is routed again on M6 and M7, which takes `u_compressor_3`'s boundary skew at FF from +31.9 ps to +7.9 ps.
 
-The figures below come from one build (README figures from commits d3b6238 and 78bca21) of both revisions on a fresh clone of commit d3b6238 with an empty build folder, run as the phases of `make signoff SIGNOFF_RECORD=--record` (`runs/make-signoff.rst`, Reset crossings and scan enable: clean build of commit d3b6238). The same clone then moved to commit 78bca21: revision B's top stage reported up to date, and only its transition repair, its final steps, its sign-off run, revision B's project checks and both revisions' late checks and hand-off folders ran (`runs/make-signoff.rst`, Revision B's transition repair). Every figure that rests on the compressors' SRAMs, the compressor's and the engine's timing and power, is an estimate, since the kit gives `fakeram_256x128` a typical view only (derated by 10%).
+The figures below come from one build (README figures from commits d3b6238 and 0be7ee0) of both revisions on a fresh clone of commit d3b6238 with an empty build folder, run as the phases of `make signoff SIGNOFF_RECORD=--record` (`runs/make-signoff.rst`, Reset crossings and scan enable: clean build of commit d3b6238). Revision A's late checks and hand-off folders ran on that build at commit 3f20f6d, whose changes touch no stage input. A copy of the build then served a clone of commit 0be7ee0 at the same path: every stage reported up to date but revision B's top's repair, and only that repair, its final steps, its sign-off run, revision B's project checks and hand-off folders ran (`runs/make-signoff.rst`, Revision B's transition repair, and Revision B's clock net repair). Every figure that rests on the compressors' SRAMs, the compressor's and the engine's timing and power, is an estimate, since the kit gives `fakeram_256x128` a typical view only (derated by 10%).
 
 | Level | Verdict (`--record`) | Setup, hold | Power at TT (estimate) |
 |---|---|---|---|
@@ -26,20 +26,20 @@ The figures below come from one build (README figures from commits d3b6238 and 7
 | `dcmp_stream` (d3b6238) | **SIGNOFF PASS**, 27 checks | +31.8 ps, +2.0 ps | 7.96 mW |
 | `dcmp` (d3b6238) | **SIGNOFF FAIL**: 28 passed, `exceptions` failed (listed as a fault of the command, below) | +27.6 ps, +2.2 ps (estimate) | 178.61 mW |
 | `dcmp_compressor_revb` (d3b6238) | **SIGNOFF PASS**, 29 checks | +17.1 ps, +10.2 ps (estimate) | 39.84 mW |
-| `dcmp_revb` (78bca21) | @@REVB_VERDICT@@ | @@REVB_SLACK@@ (estimate) | @@REVB_POWER@@ |
+| `dcmp_revb` (0be7ee0) | **SIGNOFF OPEN**: 29 passed, `exceptions` open on its pending row (a fault of the command, below) | +53.1 ps, +1.9 ps (estimate) | 178.87 mW |
 
 The design is not signed off. Open items:
 
-- Both tops fail sign-off's `exceptions` check, which reports that the two `scan_en` bounds of the shift SDC match no path. On revision A's routed top they set the required time of 86 endpoints from clk to pclk and 4,666 from pclk to clk, and without them those paths read -4,425 ps against the 1 ns crossing bound. This is listed in `signoff/pending` as a fault of the command, and `make check-scan-en-bounds` stands in (PASS on both revisions: revision B's top from 86 endpoints at +4,565.5 ps and 4,666 at +5,051.1 ps; `make check-scan-en-bounds-bad` fails on the SDC without the bounds). Run again with signoff 1.6d on revision A's top (`signoff run signoff/dcmp.toml --only exceptions`), the check gave the same finding.
+- Both tops fail sign-off's `exceptions` check, which reports that the two `scan_en` bounds of the shift SDC match no path. On revision A's routed top they set the required time of 86 endpoints from clk to pclk and 4,666 from pclk to clk, and without them those paths read -4,425 ps against the 1 ns crossing bound. This is listed in `signoff/pending` as a fault of the command, and `make check-scan-en-bounds` stands in (PASS on both revisions: revision B's top from 86 endpoints at +4,565.9 ps and 4,666 at +5,051.9 ps; `make check-scan-en-bounds-bad` fails on the SDC without the bounds). Run again with signoff 1.6d, on revision A's top (`signoff run signoff/dcmp.toml --only exceptions`) and in revision B's full sign-off runs at commits 59d60ed and 0be7ee0, the check gave the same finding, shown as open against its pending row.
 - `make check-utilization`: the stream partition is placed at 43.3% against the plan's 54% (listed).
-- `make FLOW_VARIANT=revb check-clock-insertion`: u_compressor_3 of revision B's top stands +31.9 ps against the top's registers at FF, over the 30 ps bound (+31.3 ps before the transition repair, so the repair did not cause it). Its clock branch takes 102 ps at FF from `wire4453` to the output of `u_compressor_3_clock_delay_14461`, mostly wire delay, which one set of RC rules keeps at both corners while the cells' delays shrink. Revision A passes (23.9 ps). Listed, not repaired.
-- Project checks on this build: revision A's all pass but `check-utilization`; revision B's database checks @@CHECKS_B@@; revision B's late checks @@LATE_B@@; `make handoff` of revision A passed (exit status 0) and revision B's @@HANDOFF_B@@. The hand-off SDC of revision A's top, read with `read_sdc` alone, gives every port path within 0.3 ps of the source SDC read with sign-off's helper at SS (`runs/make-signoff.rst`).
+- `make FLOW_VARIANT=revb check-recovery-goals`: revision B's top holds 3,016 hold-fixing cells against release 1.1's goal of at most 2,937 and 11.556 mW outside the partitions against at most 11.5 mW (revision A: 2,728 and 11.437 mW, passing). Listed, not repaired.
+- Project checks on this build: revision A's all pass but `check-utilization`; revision B's database checks all pass but `check-utilization` (`check-clock-insertion` PASS, worst boundary skew 15.4 ps); revision B's late checks all pass but `check-recovery-goals` (`check-flat-timing` setup +50.2 ps, hold +4.0 ps, compressor paths at least 22.1 ps; `check-ir-split` worst total 2.319%); `make handoff` of both revisions passed (exit status 0). The hand-off SDC of revision A's top, read with `read_sdc` alone, gives every port path within 0.3 ps of the source SDC read with sign-off's helper at SS (`runs/make-signoff.rst`).
 - The rst_n sweep of `+test=sweep_event` accepts either outcome for a fall in the about 10 clk cycles between the edge that sets IRQ_STATUS and irq rising (`runs/function.rst`).
 - The top ECO's session reads its own setup at -81.8 ps after its edits. The endpoint is `u_compressor_3/scan_en`: the flow SDC gives scan enable's clk tree the whole 1 ns period, which the tree to the compressor's scan flops exceeds, while sign-off times it at its 4.0 ns budget on the 10 ns shift clock and passes. The ECO's setup repair spent 72 resizes on it, and kept only 2 near-critical nets' wires; sign-off reads +27.6 ps. Left as it is.
 - `doc/integration.rst`'s figures that follow the tops are still release 1.0's, as before.
 - The release 1.0 open items below stand, except that the top's M9 straps are cut back to the die.
 
-CI (`.ci/run`) on a clean clone of commit 7bcdf06 with an empty HOME: `ci: 5 passed, 0 failed` in 35 minutes at `nice` 19 beside the build. Commits after it change revision B's repair scripts, records and documents, which CI does not run.
+CI (`.ci/run`) on a clean clone of commit 0be7ee0 with an empty HOME: `ci: 5 passed, 0 failed` in 45 minutes at `nice` 19 beside revision B's sign-off run. Commits after it change only records, documents and the pending list (`signoff/pending`).
 
 ### Release 1.0 figures
 
