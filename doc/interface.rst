@@ -410,7 +410,7 @@ At power-up both resets are asserted with both clocks running. Until ``rst_n`` h
      - 4 ``pclk`` cycles and 4 ``clk`` cycles
      - returns every APB register to its reset value and clears ``irq``. The ``clk`` side follows the new ``CTRL`` value through its synchronizer. A framing event that the ``clk`` side raised and the ``pclk`` side had not yet acknowledged is delivered after the reset
 
-The ``pclk`` side sees a reset of ``clk`` only while ``clk`` runs. With ``clk`` stopped, ``STATUS.CLK_RESET`` keeps its value, and a counter read waits until ``clk`` runs and ends with an error if ``rst_n`` fell meanwhile. ``STATUS.CLK_RESET`` reads 1 from at most 3 ``pclk`` cycles after ``rst_n`` falls until at most 3 ``pclk`` cycles after the ``clk`` reset pipeline has finished. ``apb_pready`` is low at the first three rising edges of ``pclk`` after ``presetn`` rises, so an access whose setup phase is the ``pclk`` cycle in which ``presetn`` rises is held with exactly 2 wait states and then completes normally. The minimum length of ``rst_n`` covers the reset pipeline, the spine stages and the ``pclk`` side's capture of a snapshot that was acknowledged just before the reset.
+The ``pclk`` side sees a reset of ``clk`` only while ``clk`` runs. With ``clk`` stopped, ``STATUS.CLK_RESET`` keeps its value. A counter read that starts while it reads 1 completes without wait states with the error, and one that starts while it reads 0 waits until ``clk`` runs and ends with the error if ``rst_n`` fell meanwhile. ``STATUS.CLK_RESET`` reads 1 from at most 3 ``pclk`` cycles after ``rst_n`` falls until at most 3 ``pclk`` cycles after the ``clk`` reset pipeline has finished. ``apb_pready`` is low at the first three rising edges of ``pclk`` after ``presetn`` rises, so an access whose setup phase is the ``pclk`` cycle in which ``presetn`` rises is held with exactly 2 wait states and then completes normally. The minimum length of ``rst_n`` covers the reset pipeline, the spine stages and the ``pclk`` side's capture of a snapshot that was acknowledged just before the reset.
 
 Either reset can be applied alone at any point, during a crossing handshake too. A handshake that a reset cuts is restarted or ended as follows:
 
