@@ -42,11 +42,20 @@ A framing event lost through ``presetn``
 
 The presetn sweep of ``+test=sweep_event`` accepted either outcome at every offset: it required delivery only for offsets below the measured latency less 56 cycles, which no offset met, and no second delivery only past the whole handshake. On the RTL of commit 998dd34 the event was lost when ``presetn`` fell in the ``pclk`` cycle before the edge that sets ``IRQ_STATUS``. The register bank's reset was a flop behind the synchronizer, so at that edge the bank still set ``IRQ_STATUS`` and acknowledged the event, the ``clk`` side retired it, and the next edge cleared ``IRQ_STATUS`` under reset.
 
-The sweep now finds that edge (S) in a reference run with the beat launched at a fixed phase against ``pclk``, and makes ``presetn`` fall at its minimum length 0.5 ns off every whole ns from S - 20.5 ns to S + 20.5 ns. Every fall before S must leave ``IRQ_STATUS`` set after the reset, with ``irq`` high once ``IRQ_ENABLE`` is written again, and after the clearing write no fall may set it again. The reference run is repeated before every fall, and the test fails if S or the beat's phase moves. Bench runs of ``+test=sweep_event`` (Verilator 5.046 with sign-off's flags, RTL only)::
+The sweep now finds that edge (S) in a reference run with the beat launched at a fixed phase against ``pclk``, and makes ``presetn`` fall at its minimum length 0.5 ns off every whole ns from S - 20.5 ns to S + 20.5 ns. Every fall before S must leave ``IRQ_STATUS`` set after the reset, with ``irq`` high once ``IRQ_ENABLE`` is written again, and after the clearing write ``irq`` must stay low. Every fall after S must leave ``IRQ_STATUS`` clear after the reset (the pclk side had acknowledged the event at S), and ``irq`` must stay low for 30 ``pclk`` cycles once ``IRQ_ENABLE`` is written again, with no clearing write in between. The reference run is repeated before every fall, and the test fails if S or the beat's phase moves. Bench runs of ``+test=sweep_event`` (Verilator 5.046 with sign-off's flags, RTL only)::
 
     commit 998dd34:  ERROR at 53259.370 ns, clk cycle 53259: framing event lost to presetn 9.5 ns before the pclk edge that sets IRQ_STATUS
     commit 34af3eb:  sweep_event: presetn fell 21 times before the edge and 21 times after it
                      BENCH PASS
+
+The bench of commit 149ee2d, for a fall after S, accepted ``IRQ_STATUS`` read as 1 after the reset, and cleared it before watching ``irq``, so an RTL that set it a second time after the release passed. A doctored copy of ``dcmp_apb_regs.sv`` that sets ``IRQ_STATUS`` again at the release for an event captured less than three ``pclk`` edges before the reset (a bench input only, outside the repository) gives, with the same Verilator flags::
+
+    present bench, doctored RTL:       ERROR at 65769.370 ns, clk cycle 65769: framing event set again after presetn 0.5 ns after the pclk edge that set IRQ_STATUS
+    present bench, RTL of main:        sweep_event: presetn fell 21 times before the edge and 21 times after it
+                                       BENCH PASS
+    bench of commit 149ee2d, doctored RTL:  BENCH PASS, FRAME_ERROR read 1 after every fall from 0.5 to 20.5 ns after S
+
+Only ``+test=sweep_event`` was run on the present bench; the other tests and sign-off's ``bench`` check have not run on it yet.
 
 With the failing check turned into a message, the old RTL lost the event for each of the 10 falls from 9.5 to 0.5 ns before S and delivered it for the 11 earlier ones. The mended RTL sets ``IRQ_STATUS`` for every fall before S and leaves it clear for every fall after S. The pclk registers now take the synchronizer's output as well as its registered copy, so none of them acts at an edge after ``presetn`` has fallen, and the ``clk`` side's crossing flops take ``rst_n``'s synchronizer output in the same way. The release is unchanged, since the registered copy still holds the reset for one more edge.
 

@@ -1598,19 +1598,23 @@ module dcmp_tb;
       #(PRESET_LOW);
       presetn = 1'b1;
 
-      // delivered if presetn fell before the edge
+      // delivered after the reset if presetn fell before the edge, and not set again if it fell after it
       wait_pclk(20);
       if (irq !== 1'b0) fail("irq high after presetn");
       apb_read(ADDR_IRQ_STATUS, status, error);
       if (status > 32'h1 || error) fail("IRQ_STATUS read after presetn");
       if (fall_offset < 0.0 && status != 32'h1)
         fail($sformatf("framing event lost to presetn %0.1f ns before the pclk edge that sets IRQ_STATUS", -fall_offset));
+      if (fall_offset > 0.0 && status != 32'h0)
+        fail($sformatf("framing event set again after presetn %0.1f ns after the pclk edge that set IRQ_STATUS", fall_offset));
       write_ok(ADDR_IRQ_ENABLE, 32'h1);
-      if (status == 32'h1) wait_irq(1'b1, 3);
-      write_ok(ADDR_IRQ_STATUS, 32'h1);
-      wait_irq(1'b0, 4);
+      if (fall_offset < 0.0) begin
+        wait_irq(1'b1, 3);
+        write_ok(ADDR_IRQ_STATUS, 32'h1);
+        wait_irq(1'b0, 4);
+      end
 
-      // never set again once cleared
+      // irq low from here on: after a fall past the edge with IRQ_STATUS never cleared
       repeat (30) begin
         @(negedge pclk);
         if (irq !== 1'b0) fail($sformatf("framing event delivered again after presetn %0.1f ns from the edge", fall_offset));
