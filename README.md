@@ -18,6 +18,8 @@ Main holds release 1.1's power and area recovery (storage clock gating of the be
 
 and, from commits 3c737f9 to 0be7ee0, a repair of revision B's top on its routed extraction (`flow/scripts/revb_extract.tcl`, `flow/scripts/revb_eco.tcl`; `runs/revb-top.rst`, Transition repair): the nets with an input over 90% of the transition limit are buffered, and the one clock net of the top with a sink over 150 ps, the long wire to `u_compressor_3`'s clock delay buffer, is routed again on M6 and M7, which takes `u_compressor_3`'s boundary skew at FF from +31.9 ps to +7.9 ps.
 
+Commit 149ee2d corrects the interface specification's sentence on a counter read with clk stopped (Resets), and commit e7a8ca4 makes the testbench's presetn sweep require that an event the pclk side had acknowledged before presetn fell is not set again after the reset (`runs/function.rst`, A framing event lost through presetn). Only `+test=sweep_event` has run on that bench: the sign-off runs in the table below ran the bench of their own commits.
+
 The figures below come from one build (README figures from commits d3b6238 and 0be7ee0) of both revisions on a fresh clone of commit d3b6238 with an empty build folder, run as the phases of `make signoff SIGNOFF_RECORD=--record` (`runs/make-signoff.rst`, Reset crossings and scan enable: clean build of commit d3b6238). Revision A's late checks and hand-off folders ran on that build at commit 3f20f6d, whose changes touch no stage input. A copy of the build then served a clone of commit 0be7ee0 at the same path: every stage reported up to date but revision B's top's repair, and only that repair, its final steps, its sign-off run, revision B's project checks and hand-off folders ran (`runs/make-signoff.rst`, Revision B's transition repair, and Revision B's clock net repair). Every figure that rests on the compressors' SRAMs, the compressor's and the engine's timing and power, is an estimate, since the kit gives `fakeram_256x128` a typical view only (derated by 10%).
 
 | Level | Verdict (`--record`) | Setup, hold | Power at TT (estimate) |
@@ -39,7 +41,7 @@ The design is not signed off. Open items:
 - `doc/integration.rst`'s figures that follow the tops are still release 1.0's, as before.
 - The release 1.0 open items below stand, except that the top's M9 straps are cut back to the die.
 
-CI (`.ci/run`) on a clean clone of commit 0be7ee0 with an empty HOME: `ci: 5 passed, 0 failed` in 45 minutes at `nice` 19 beside revision B's sign-off run. Commits after it change only records, documents and the pending list (`signoff/pending`).
+CI (`.ci/run`) on a clean clone of commit e7a8ca4 with an empty HOME: `ci: 5 passed, 0 failed` in 26 minutes (20:02 to 20:28 UTC on 2026-12-29, nothing else running), with the new presetn sweep in each level's bench, coverage and mutant runs; commit 0be7ee0 passed the same way in 45 minutes beside revision B's sign-off run. The commit after e7a8ca4 changes only this README.
 
 ### Release 1.0 figures
 
